@@ -1,0 +1,227 @@
+Interface of attn_tile
+======================
+
+The tile is seen through four ports: the load port from the tile's DMA, the output port, the register ring and the scan
+port. This document gives everything that can be observed at them, so that a testbench can be written from it alone.
+The arithmetic behind the output values is in the specification, section Formats and arithmetic.
+
+Clocks and resets
+-----------------
+
+========== ===== ==========================================================================================
+port       dir   description
+========== ===== ==========================================================================================
+clk        in    core clock, 833 ps; every ``ld_``, ``out_`` and ``scan_`` port is timed to its rising edge
+rst_n      in    core reset, active low, asynchronous at the pin
+ring_clk   in    ring clock, 4.0 ns, asynchronous to ``clk``; the ``ring_`` ports are timed to its rising edge
+ring_rst_n in    ring reset, active low, asynchronous at the pin
+========== ===== ==========================================================================================
+
+Each reset is synchronised in its own domain by two flip-flops. A reset must be held for at least two cycles of its
+own clock, with the clock running.
+
+The core reset takes effect two ``clk`` cycles after ``rst_n`` falls. After ``rst_n`` rises, the core stays in reset
+for two synchronising cycles and then 32 more cycles. The stretch makes sure that the ring node has seen the core in
+reset, and has dropped any start request, before the core can take a new one (see Resets of one domain).
+
+The ring reset takes effect two ``ring_clk`` cycles after ``ring_rst_n`` falls and ends two cycles after it rises.
+
+Load port
+---------
+
+=========== ===== ===== ============================================================================
+port        dir   width description
+=========== ===== ===== ============================================================================
+ld_valid    in    1     a beat is offered
+ld_ready    out   1     the tile takes the beat at this edge if ``ld_valid`` is also high
+ld_kind     in    2     0 Q, 1 K, 2 V, 3 rejected
+ld_row      in    7     query row (Q) or key index (K, V)
+ld_half     in    1     0 for elements 0 to 31 of the row, 1 for elements 32 to 63
+ld_data     in    256   32 E4M3 elements, element 0 in bits 7:0, element i in bits 8i+7:8i
+=========== ===== ===== ============================================================================
+
+A beat is transferred at a rising edge of ``clk`` at which ``ld_valid`` and ``ld_ready`` are both high. The DMA may
+change or withdraw an offered beat at any time; the tile looks only at edges where both are high. Element i of a beat
+is element 32 x ``ld_half`` + i of the row.
+
+``ld_ready`` follows these rules, in order:
+
+1. It is low while the core is in reset, including the 32-cycle stretch.
+2. It is low from the cycle in which the core starts a run until the run's last SRAM read. A load offered during a run
+   therefore waits. It is never accepted and dropped.
+3. It is low in the cycle after an accepted Q beat, because the two 128-bit words of a Q beat go to the same SRAM and
+   take two cycles to write. K, V and rejected beats can be taken in every cycle.
+4. Otherwise it is high.
+
+A beat of kind 3 is accepted, writes nothing and sets the load error bit of ``STATUS``. Rows of K and V beyond
+``KEY_COUNT``, and Q rows beyond ``HEAD_SIZE``, are stored and not used. A beat that writes a row and half that was
+written before replaces the earlier data. The SRAM contents are not changed by either reset, but a beat accepted in the
+two cycles before a core reset takes effect may be lost, so the DMA must reload a head after a core reset.
+
+A run reads exactly the rows below the sizes that it captured at its start. A write that completes before the run
+starts is seen by it. Every accepted beat completes its writes before the first read of a run.
+
+Output port
+-----------
+
+=========== ===== ===== ============================================================================
+port        dir   width description
+=========== ===== ===== ============================================================================
+out_valid   out   1     a result beat is offered
+out_ready   in    1     the receiver takes the beat at this edge if ``out_valid`` is also high
+out_data    out   128   8 BF16 results, element 0 in bits 15:0, element i in bits 16i+15:16i
+out_last    out   1     marks the last beat of the head
+=========== ===== ===== ============================================================================
+
+A beat is transferred at a rising edge of ``clk`` at which ``out_valid`` and ``out_ready`` are both high. Once
+``out_valid`` is high, it stays high and ``out_data`` and ``out_last`` stay unchanged until the beat is taken.
+``out_valid`` is low while the core is in reset. The receiver may hold ``out_ready`` low for any time. No beat is lost
+or repeated, and the array stalls when the output buffer and the normalizer are full.
+
+A head of ``HEAD_SIZE`` rows gives 8 x ``HEAD_SIZE`` beats, row by row from row 0. Beat b of a row carries the row's
+output elements 8b to 8b+7. ``out_last`` is high on the last beat of the last row and low on every other beat. The
+normalizer produces at most one beat every two cycles, so ``out_valid`` is low at least every other cycle.
+
+Register ring
+-------------
+
+=============== ===== ===== ========================================================================
+port            dir   width description
+=============== ===== ===== ========================================================================
+ring_in_valid   in    1     a ring word arrives
+ring_in_data    in    32    the word
+ring_out_valid  out   1     a ring word leaves, one ``ring_clk`` cycle after it arrived
+ring_out_data   out   32    the word, or the reply that replaces it
+=============== ===== ===== ========================================================================
+
+The ring carries one word per ``ring_clk`` cycle and has no back-pressure. Every tile on the ring registers each word
+and forwards it at the next edge. When ``ring_in_valid`` is low, ``ring_out_valid`` is low at the next edge and
+``ring_out_data`` is zero.
+
+Word format
+~~~~~~~~~~~
+
+======= ======== =============================================================================
+bits    field    description
+======= ======== =============================================================================
+31:30   op       0 no operation, 1 read, 2 write, 3 reply
+29:24   hop      requests: tiles still to pass; replies: bit 29 is the error flag, 28:24 are zero
+23:16   address  register address
+15:0    data     write data, read data or zero
+======= ======== =============================================================================
+
+A word of op 0 or op 3 is forwarded unchanged. A read or write whose hop count is not zero is forwarded with the hop
+count decreased by one. A read or write whose hop count is zero is executed by this tile, and its reply is forwarded in
+its place. A reply has op 3, the request's address, and the error flag set when the request was refused. The data of a
+reply is the register's value for an accepted read, the written data for an accepted write, and zero for a refused
+request.
+
+Registers
+~~~~~~~~~
+
+======= =========== ====== ====== ===========================================================================
+address name        access reset  content
+======= =========== ====== ====== ===========================================================================
+0x00    HEAD_SIZE   rw     64     query rows of the next run, 1 to 128, in bits 7:0
+0x01    KEY_COUNT   rw     64     keys of the next run, 1 to 128, in bits 7:0
+0x02    START       w      \-     any data: starts a run with the current sizes
+0x03    STATUS      r      0      bit 0 busy, bit 1 done, bit 2 error, bit 3 load error, bit 4 core in reset
+======= =========== ====== ====== ===========================================================================
+
+A read of ``HEAD_SIZE`` or ``KEY_COUNT`` returns the value in bits 7:0 and zero above.
+
+``STATUS`` bits:
+
+======= ============== =====================================================================================
+bit     name           meaning
+======= ============== =====================================================================================
+0       busy           a run is in progress, or a start is pending (accepted and not yet acknowledged)
+1       done           the last run has delivered its last output beat; low while busy
+2       error          a request was refused since the last read of ``STATUS``
+3       load error     a beat of kind 3 was accepted since the last run started or core reset
+4       core in reset  the core is in reset, including its stretch
+======= ============== =====================================================================================
+
+A read of ``STATUS`` replies with the bits and then clears the error bit, unless another request is refused in the
+same cycle. Busy, done, load error and core in reset reach the ring through two-stage synchronisers, so they lag the
+core by two to three ``ring_clk`` cycles. The pending start covers that lag (see Start handshake).
+
+A request is refused, with the error flag in its reply and the error bit of ``STATUS`` set, when it is:
+
+- a read or write of an address above 0x03;
+- a read of ``START`` or a write of ``STATUS``;
+- a write of ``HEAD_SIZE`` or ``KEY_COUNT`` with bits 7:0 outside 1 to 128, or with any of bits 15:8 set;
+- a write of ``START``, ``HEAD_SIZE`` or ``KEY_COUNT`` while busy (a run in progress or a start pending);
+- a write of ``START`` while the core is in reset.
+
+A refused request changes no register.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+An accepted ``START`` raises a start request towards the core and sets the pending bit. The core, when idle and out of
+reset, sees the request after its synchroniser, captures ``HEAD_SIZE`` and ``KEY_COUNT``, starts the run, raises busy
+and clears done in the same cycle, and raises its acknowledge. The ring node drops the request when it sees the
+acknowledge, and clears pending two ``ring_clk`` cycles later, so that busy and done have crossed before pending stops
+masking them. The core drops the acknowledge when the request is gone. A new request can only be raised after the
+acknowledge has been seen low.
+
+While pending or busy, ``HEAD_SIZE`` and ``KEY_COUNT`` cannot be written, so the core captures stable values.
+
+Back-to-back heads: after done, the DMA may load the next head, and a new ``START`` runs it. Loads of the next head can
+begin as soon as ``ld_ready`` rises after the run's last SRAM read, before the last output beat leaves. The DMA must not
+start those loads until the previous run has reached its last SRAM read, which ``ld_ready`` shows.
+
+Resets of one domain
+--------------------
+
+============================ ============================================================================================
+event                        outcome
+============================ ============================================================================================
+core reset alone             the run in progress ends, the pipeline and the output buffer are cleared, ``out_valid`` and
+                             ``ld_ready`` are low until the stretch ends; the ring registers keep their values; ``STATUS``
+                             reads core in reset, not busy, not done; a ``START`` is refused with the error flag until the
+                             core leaves reset; a pending start is dropped and pending is cleared; no run starts by itself
+                             when the core leaves reset
+ring reset alone             ``HEAD_SIZE`` and ``KEY_COUNT`` return to 64, ``STATUS`` error clears, the start request and
+                             pending clear; words on the ring during the reset are lost and ``ring_out_valid`` is low; a
+                             run in progress continues to its end and delivers all of its output; a ring reset never
+                             starts a run
+both                         as both rows above
+============================ ============================================================================================
+
+After a core reset, the first beat offered at the edge where ``ld_ready`` rises is taken. After a ring reset, the word
+that arrives at the first edge after the reset ends is executed or forwarded.
+
+Where requests meet
+-------------------
+
+============================================= ==============================================================================
+case                                          outcome
+============================================= ==============================================================================
+load beat offered during a run                ``ld_ready`` is low; the beat waits until the run's last SRAM read
+``START`` while busy or pending               refused with the error flag; the run in progress is not affected
+``START`` during a core reset                 refused with the error flag
+size write while busy or pending              refused with the error flag; the run uses the captured sizes
+``STATUS`` read right after ``START``         busy reads 1 and done reads 0 in every word after the ``START``
+ring access during a ring reset               lost; nothing is executed or forwarded
+``out_ready`` low during a drain              the output holds its beat; the normalizer waits when its buffer is full;
+                                              the array stalls only when its next value slot would overwrite accumulators
+                                              that the normalizer has not read
+two requests on one SRAM in one cycle         cannot happen: loads wait for the end of a run's reads, and every SRAM is
+                                              read at most once a cycle by the schedule
+============================================= ==============================================================================
+
+Scan port
+---------
+
+=========== ===== ===== =========================================================================
+port        dir   width description
+=========== ===== ===== =========================================================================
+scan_en     in    1     shift enable; must be 0 in functional operation
+scan_in     in    9     chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+scan_out    out   9     chain outputs
+=========== ===== ===== =========================================================================
+
+The RTL ties ``scan_out`` low. The chains are stitched in the layout, and their order and lengths are in the
+integration notes. In scan shift both clocks run at 10 ns with ``scan_en`` high, and every clock gate is open.

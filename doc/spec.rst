@@ -1,0 +1,318 @@
+Specification of attn_tile
+==========================
+
+``attn_tile`` computes one head of softmax(Q K\ :sup:`T` / 8) V with a head dimension of 64, for 1 to 128 query rows
+against 1 to 128 keys. It is one of 24 tiles of an inference accelerator and is hardened as a single flat ASAP7 macro
+that closes at 833 ps (1.2 GHz) on the core clock at SS, 0.63 V, 100 C with 5% OCV.
+
+The DMA loads Q, K and V into six 256 x 128 SRAMs over the load port. A ``START`` on the register ring then runs the
+head two query rows at a time, one row in each of two lanes. Each row pair takes a first pass that finds each row's
+maximum score and a second pass that recomputes the scores, turns them into weights and accumulates the weighted
+values. The normalizer divides each row by its weight sum and sends BF16 results out of the output port while the next
+pair runs. The ports, registers and every outcome visible at them are given in the interface document.
+
+Formats and arithmetic
+----------------------
+
+Every step below is exact or rounds exactly as stated. The reference model follows it bit for bit, and the RTL must
+give the same bits. Quantities are held as integers in units of a stated least significant bit (LSB).
+
+Inputs
+~~~~~~
+
+Q, K and V elements are OCP FP8 E4M3: a sign s, a biased exponent e of 4 bits (bias 7) and a mantissa m of 3 bits.
+There is no infinity. The codes 0x7F and 0xFF are NaN. Every other code has the value
+
+- (-1)\ :sup:`s` x (8 + m) x 2\ :sup:`e - 10`, for e from 1 to 15,
+- (-1)\ :sup:`s` x m x 2\ :sup:`-9`, for e = 0 (zero and subnormals).
+
+Every E4M3 value is therefore an integer N in units of 2\ :sup:`-9`, with N = (8 + m) x 2\ :sup:`e - 1` for normals
+and N = m for e = 0. The largest magnitude is 448 (N = 229,376, below 2\ :sup:`18`). Negative zero equals zero.
+
+Scores
+~~~~~~
+
+For query row r and key j, the 64 products Q[r][i] x K[j][i] are exact integers in units of 2\ :sup:`-18` with a
+magnitude below 2\ :sup:`36`. Their sum A is exact in 43-bit two's complement with the same LSB.
+
+The score is A x 2\ :sup:`-3` rounded to FP32, nearest even. Since the FP32 result only moves the binary point, the
+rounding is applied to A itself, giving an integer RS in units of 2\ :sup:`-21` of the score:
+
+- with a = \|A\|, if a < 2\ :sup:`24`, RS = A;
+- otherwise, with L the position of the leading one of a and d = L - 23, a is rounded to a multiple of
+  2\ :sup:`d`: q = floor(a / 2\ :sup:`d`), remainder t = a - q x 2\ :sup:`d`; q is increased by one if
+  t > 2\ :sup:`d - 1`, or if t = 2\ :sup:`d - 1` and q is odd; RS = sign(A) x q x 2\ :sup:`d`.
+
+The score in fixed point, with an LSB of 2\ :sup:`-10`, is SF = floor(RS / 2\ :sup:`11`), rounded toward minus
+infinity (an arithmetic shift). SF fits in 33-bit two's complement.
+
+Row maximum
+~~~~~~~~~~~
+
+The first pass finds M = max over the row's keys of SF. Because rounding to FP32 and the floor are both monotonic, M is
+the fixed-point value of the exact maximum FP32 score.
+
+Weights
+~~~~~~~
+
+In the second pass each score becomes a weight, an E4M3 number in (0, 1]:
+
+1. D = M - SF, an integer of at least 0 in units of 2\ :sup:`-10`, up to 34 bits wide.
+2. C = min(D, 8191). Differences of 8 or more give a weight of zero in any case.
+3. U = floor(C x 2955 / 2\ :sup:`15`). The constant 2955 is log2(e) x 2\ :sup:`11` rounded, so U is the difference
+   in base-2 units with an LSB of 2\ :sup:`-6`. U is at most 738 and fits in 10 bits.
+4. n = floor(U / 64) (0 to 11) and f = U mod 64.
+5. The table below gives 2\ :sup:`-f/64` rounded to E4M3, nearest even, as a biased exponent tb and a mantissa tm.
+6. E = tb - n. If E >= 1, the weight is the normal E4M3 code E x 8 + tm. Otherwise, with h = 1 - E, the weight is
+   the subnormal code k = (8 + tm) / 2\ :sup:`h` rounded to an integer, nearest even. A k of 8 is the code 0x08, the
+   smallest normal, so the code is k in every case.
+
+The weight W of a key is then an integer Nw in units of 2\ :sup:`-9`, from 0 to 512, decoded as any E4M3 code.
+
+============= ==== ====   ============= ==== ====
+f             tb   tm     f             tb   tm
+============= ==== ====   ============= ==== ====
+0 to 2        7    0      31 to 38      6    3
+3 to 9        6    7      39 to 48      6    2
+10 to 15      6    6      49 to 58      6    1
+16 to 22      6    5      59 to 63      6    0
+23 to 30      6    4
+============= ==== ====   ============= ==== ====
+
+The key with the largest score has D = 0 and a weight of exactly 1 (Nw = 512).
+
+Weight sum
+~~~~~~~~~~
+
+S = sum over the row's keys of Nw, exact in units of 2\ :sup:`-9`. S is at least 512 and at most 65,536, and fits in
+17 bits.
+
+Value accumulation
+~~~~~~~~~~~~~~~~~~
+
+For key j and element c, the product P = Nw(j) x N(V[j][c]) is exact in units of 2\ :sup:`-18`. It is rounded to
+the accumulators' LSB of 2\ :sup:`-12` by its magnitude: with p = \|P\|, q = floor(p / 64) and remainder t, q is
+increased by one if t > 32, or if t = 32 and q is odd. The signed result, sign(V) x q, is added to the accumulator of
+element c, a 32-bit two's complement register with an LSB of 2\ :sup:`-12`. Its magnitude stays below
+2\ :sup:`31` (128 keys of at most 448 x 2\ :sup:`12` each), so it cannot overflow.
+
+Normalization and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row has one reciprocal. With P2 = floor(log2(S)), from 9 to 16:
+
+- R = floor(2\ :sup:`P2 + 15` / S), from 2\ :sup:`14` to 2\ :sup:`15`.
+
+For each accumulator value X of the row:
+
+- if X = 0, the result is +0 (0x0000);
+- otherwise Y = \|X\| x R exactly (below 2\ :sup:`46`), and the result is Y x 2\ :sup:`-(P2 + 18)` rounded to BF16,
+  nearest even, with the sign of X. With L the position of the leading one of Y, the BF16 exponent is
+  L - P2 - 18 + 127, the 7 mantissa bits are bits L-1 to L-7 of Y, and the rounding looks at bit L-8 and the bits
+  below it. A carry out of the mantissa raises the exponent by one. The result is always a normal number.
+
+This computes X x 2\ :sup:`-12` / (S x 2\ :sup:`-9`), the weighted mean, with a reciprocal of 15 significant bits.
+
+Special values
+~~~~~~~~~~~~~~
+
+- A score is NaN when any of its 64 Q or K elements is NaN. When any score of a row is NaN, every output element of the
+  row is the BF16 quiet NaN 0x7FC0.
+- When any V element of column c, over keys 0 to ``KEY_COUNT`` - 1, is NaN, output element c of every row of the head
+  is 0x7FC0, whatever its weight.
+- Keys beyond ``KEY_COUNT`` are never read. When ``HEAD_SIZE`` is odd, lane 1 reads Q row ``HEAD_SIZE`` in the last
+  pair and its results are dropped, so the contents of that row do not matter.
+- When every weight of a row but the largest underflows to zero, S = 512, R = 2\ :sup:`15`, and the row's output is
+  the V row of its maximum key, each element rounded to 2\ :sup:`-12` and then to BF16. Ties for the maximum each get
+  a weight of 1.
+
+Widths
+~~~~~~
+
+================================ ========================== =============================
+quantity                         format                     LSB
+================================ ========================== =============================
+E4M3 value N                     sign and 18-bit magnitude  2\ :sup:`-9`
+product                          sign and 36-bit magnitude  2\ :sup:`-18`
+score sum A                      43-bit two's complement    2\ :sup:`-18`
+rounded score RS                 43-bit two's complement    2\ :sup:`-18` of the sum
+fixed score SF, maximum M        33-bit two's complement    2\ :sup:`-10`
+clamped difference C             13 bits                    2\ :sup:`-10`
+base-2 difference U              10 bits                    2\ :sup:`-6`
+weight W                         E4M3, Nw up to 512         2\ :sup:`-9`
+weight sum S                     17 bits                    2\ :sup:`-9`
+value product, rounded           sign and 31 bits           2\ :sup:`-12`
+accumulator X                    32-bit two's complement    2\ :sup:`-12`
+reciprocal R                     16 bits                    2\ :sup:`-(P2+15)`
+output                           BF16                       \-
+================================ ========================== =============================
+
+Memories
+--------
+
+Six ``fakeram_256x128`` macros hold the head. A row of 64 E4M3 elements is four 128-bit words, w = 0 to 3; word w holds
+elements 16w to 16w+15, element 16w + k in bits 8k+7:8k. Every SRAM is read or written at most once a cycle.
+
+====== ========================================= ===================
+SRAM   holds                                     word address
+====== ========================================= ===================
+q0     Q rows r with r mod 2 = 0 (lane 0)         (r / 2) x 4 + w
+q1     Q rows r with r mod 2 = 1 (lane 1)         (r / 2) x 4 + w
+k0     K words w = 0 and 2 of every key           key x 2 + w / 2
+k1     K words w = 1 and 3 of every key           key x 2 + w / 2
+v0     V words w = 0 and 2 of every key           key x 2 + w / 2
+v1     V words w = 1 and 3 of every key           key x 2 + w / 2
+====== ========================================= ===================
+
+A K or V beat of half h writes words 2h and 2h+1 of its key, one into each SRAM of its kind, in the cycle after it is
+accepted. A Q beat of half h writes words 2h and 2h+1 of its row into the row's Q SRAM in the two cycles after it is
+accepted. Each SRAM sits behind ``sram_wrap``, which merges the load unit's write port and the sequencer's read port,
+and holds the last word read (see Stall).
+
+Schedule
+--------
+
+A run with ``HEAD_SIZE`` H and ``KEY_COUNT`` N processes P = ceil(H / 2) row pairs. Pair p holds rows 2p (lane 0) and
+2p + 1 (lane 1). When H is odd, lane 1 computes an unused row in the last pair and its results are not sent.
+
+The array works in slots of four cycles. In a score slot for key j, cycle w (0 to 3) reads K word w of key j, from k0
+at address 2j + w/2 for even w and k1 at the same address for odd w, and each lane reads Q word w of its row at address
+4p + w of its own Q SRAM. Each lane multiplies the two words element by element and adds the 16 products into its
+score sum. In a value slot for key j, cycle w reads V word w of key j from v0 or v1 in the same way, and each lane
+multiplies it by its row's weight for key j and adds the 16 rounded products into accumulators 16w to 16w+15.
+
+Passes
+~~~~~~
+
+- First pass of pair p: a score slot for each key j = 0 to N-1, finding M.
+- Second pass of pair p: N + 2 periods k = 0 to N+1 of eight cycles. Cycles 0 to 3 of period k are the score slot of
+  key k (for k < N); cycles 4 to 7 are the value slot of key k - 2 (for k >= 2).
+- The score slots of periods N and N+1 are free, and the first pass of pair p+1 uses them for its keys 0 and 1 (key 0
+  only when N = 1). Its remaining keys follow in plain score slots once the second pass of pair p has ended.
+
+V word 0 of key j is therefore read 17 cycles after K word 3 of key j, and the run takes, in array cycles,
+
+- 4N + P x (8N + 16) + (P - 1) x 4 x (N - 2) for N >= 2, which is 12PN + 8P + 8;
+- 4 + P x 24 + (P - 1) x 0 for N = 1, since every first pass after the first fits in the free slots.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+- The value accumulate loop is one cycle: an accumulator adds its rounded product at the edge after the product is
+  formed, and the same accumulator is written again at the earliest eight cycles later.
+- The weight of key j reaches the multipliers of its lane at most 16 cycles after the read of K word 3 of key j, and
+  is held there through the value slot of key j. The RTL asserts this in every run.
+
+Array cycles and stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The global stall is a register. It is set for the next cycle when the next array cycle would write the value
+accumulators of a lane whose previous pair the normalizer has not yet read, or would hand a pair's weight sums to a
+normalizer that still holds the earlier ones. While it is set, every pipeline register, accumulator and SRAM enable of
+the array side (sequencer, SRAM enables, K/V broadcast, lanes and softmax units) holds, through the clock gates of the
+register banks, and the next unstalled cycle continues exactly where the stalled one left off. Each lane and unit has
+its own copy of the stall register.
+
+The normalizer and the output buffer are never stalled. The normalizer waits only when the output buffer is full, and
+the buffer's read side and the ``out_`` registers follow ``out_ready`` alone.
+
+A fakeram drives unknown read data in every cycle after one without a read. Each ``sram_wrap`` therefore loads a
+hold register with the read data at every edge that follows a read, and presents the hold register whenever the
+previous edge had no read. This hold register is not gated by the stall, so a word read in the cycle before a stall is
+kept. The RTL asserts that the wrapper presents the word of the last enabled read.
+
+Weight sums are copied to a holding register for each row when the row's last value slot is accumulated. The normalizer
+computes the reciprocal from that copy, so the next pair may restart its sums at once.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The throughput goal is a 64-row, 64-key head in at most 26,000 cycles, from the first accepted load beat to the last
+accepted output beat, with ``out_ready`` held high.
+
+=============================================== ========
+phase, H = 64, N = 64                           cycles
+=============================================== ========
+load Q: 128 beats, two cycles each               256
+load K and V: 256 beats                          256
+start over the ring, about two ``ring_clk``       20
+cycles and two synchronisers
+32 row pairs: 12 x 32 x 64 + 8 x 32 + 8          24,840
+drain of the last pair: reciprocal, 32 scaling   60
+cycles and the output registers
+total                                           25,432
+=============================================== ========
+
+The margin is 568 cycles, or 2.2%, so every extra cycle in a pair costs 32.
+
+Units
+-----
+
+=================== ================= ===============================================================================
+unit                module            content
+=================== ================= ===============================================================================
+load unit           ``load_unit``     input registers, Q write sequencing, SRAM write ports
+SRAMs               ``sram_wrap``     one ``fakeram_256x128`` and its 128-bit hold register
+K/V broadcast       ``kv_broadcast``  select of the K and V SRAMs, one broadcast register per lane, placed at that lane
+lane (x ``LANES``)  ``lane``          ``mul_array`` (16 E4M3 multipliers), ``score_tree`` (exact reduction and score
+                                      sum), ``value_acc`` (16 adders and 64 accumulators)
+softmax             ``softmax_unit``  score rounding, row maximum, difference, base-2 table, weight sum
+normalizer          ``normalizer``    reciprocals, four scaling multipliers, BF16 rounding, output buffer
+sequencer           ``sequencer``     pass schedule, addresses, stall decision, row and key counters
+ring node           ``ring_node``     ring protocol and registers on ``ring_clk``, start request and status crossing
+wrappers            ``sync_bit``,     two-flop synchroniser, clock gate with test enable
+                    ``clock_gate``
+=================== ================= ===============================================================================
+
+``LANES`` is the sizing parameter, planned at 2. The architecture accepts 1 to 3 with throughput in proportion, and a
+change scales the cycle goal to 26,000 x 2 / ``LANES``. ``LANES`` = 3 needs a seventh SRAM and another floorplan.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` is the only fast clock. ``ring_clk`` runs at 250 MHz, asynchronous to it, and clocks only the ring node and the
+ring side of the crossings. Register banks are clock gated by the stall and by their own enables (pipeline stages, the
+64 accumulators in groups of one word, the Q write register). Every clock gate is a ``clock_gate`` instance, an ASAP7
+ICG cell whose test enable is ``scan_en``. The SRAM clock pins hang on the register tree. Core-domain skew must stay
+within 80 ps.
+
+=============================== ======================== ==========================================================
+crossing                        scheme                   bound
+=============================== ======================== ==========================================================
+start request, ring to core     two-flop synchroniser    one ``clk`` period
+acknowledge, busy, done, load   two-flop synchronisers   one ``ring_clk`` period
+error, core in reset, to ring
+``HEAD_SIZE``, ``KEY_COUNT``    held data, qualified by  one ``clk`` period; stable from before the request rises
+                                the start request        until the acknowledge is seen
+=============================== ======================== ==========================================================
+
+Both resets are synchronised in their own domain by two flip-flops. Every other flip-flop has a synchronous reset or
+none, since the ASAP7 scan flip-flops have no reset pin. The core's internal reset is stretched by 32 cycles after the
+synchroniser releases it, and the ring node sees the core-in-reset bit through a synchroniser.
+
+Every flip-flop is a scan flip-flop. There are eight chains on ``clk`` and one on ``ring_clk``, stitched by location
+after global placement, and no chain ends on a synchroniser's first stage. In scan shift both clocks run at 100 MHz
+with ``scan_en`` at 1.
+
+Floorplan
+---------
+
+The outline is near square, with an aspect ratio of at most 1.3, at a starting utilization of 52% of the core, from the
+cell area of the first synthesis and the six macros of 1,404 um\ :sup:`2` each. The outline is fixed at RTL freeze.
+
+Data flows from west to east. The load unit sits against the west pins. The SRAMs form two rows of three west of
+centre, pins facing east, each Q macro next to its own lane and K and V behind it. The K/V select sits at mid-height
+just east of the SRAMs, and its two broadcast registers sit at the near edge of each lane. Lane 0 fills the south half
+and lane 1 the north half, each with its multipliers next to the broadcast register, its tree and softmax unit behind
+them and its accumulators towards the east. The normalizer and output buffer sit against the east pins, and the ring
+node and the synchronisers at the north edge.
+
+Routing and power
+-----------------
+
+Signals route on M1 to M7. The chip's top level takes a third of the M7 tracks over the tile for its own buses. The flow
+reserves them as M7 routing blockages in regular bands, and every via stack of the power grid between M6 and M8 lies
+between the bands, so that no shape of the tile, power included, is on a reserved track. M8 and M9 carry power only.
+The grid has M1 and M2 rails, M5 and M6 straps over the cells and over the SRAMs (whose supply pins are M4 stripes), and
+M8 and M9 straps, with the block's supply pins on M9. The static drop must stay within 3% on each rail at the workload's
+power, counting 3 mW for each SRAM, an estimate since the macros carry no power data.
