@@ -95,7 +95,8 @@ ring_out_data   out   32    the word, or the reply that replaces it
 =============== ===== ===== ========================================================================
 
 The ring carries one word per ``ring_clk`` cycle and has no back-pressure. Every tile on the ring registers each word
-and forwards it at the next edge. When ``ring_in_valid`` is low, ``ring_out_valid`` is low at the next edge and
+and forwards it at the next edge: a word presented on ``ring_in_`` for edge t appears on ``ring_out_`` just after
+edge t. The output registers at the pins are the only registers on the path. When ``ring_in_valid`` is low, ``ring_out_valid`` is low at the next edge and
 ``ring_out_data`` is zero.
 
 Word format
@@ -189,6 +190,10 @@ ring reset alone             ``HEAD_SIZE`` and ``KEY_COUNT`` return to 64, ``STA
                              starts a run
 both                         as both rows above
 ============================ ============================================================================================
+
+The core-in-reset bit reaches the ring node through a synchroniser, so a ``START`` in the first three ``ring_clk``
+cycles of a core reset can still be accepted. Its request is dropped and pending is cleared as soon as the bit arrives,
+and no run comes of it. From then until the core leaves reset, ``START`` is refused.
 
 After a core reset, the first beat offered at the edge where ``ld_ready`` rises is taken. After a ring reset, the word
 that arrives at the first edge after the reset ends is executed or forwarded.

@@ -93,8 +93,9 @@ Value accumulation
 For key j and element c, the product P = Nw(j) x N(V[j][c]) is exact in units of 2\ :sup:`-18`. It is rounded to
 the accumulators' LSB of 2\ :sup:`-12` by its magnitude: with p = \|P\|, q = floor(p / 64) and remainder t, q is
 increased by one if t > 32, or if t = 32 and q is odd. The signed result, sign(V) x q, is added to the accumulator of
-element c, a 32-bit two's complement register with an LSB of 2\ :sup:`-12`. Its magnitude stays below
-2\ :sup:`31` (128 keys of at most 448 x 2\ :sup:`12` each), so it cannot overflow.
+element c, a 32-bit two's complement register with an LSB of 2\ :sup:`-12`. Its magnitude stays at or below
+128 x 448 x 2\ :sup:`12` = 234,881,024, under 2\ :sup:`28`, so it cannot overflow, and an implementation that keeps
+29 bits gives the same results. A rounded product is at most 1,835,008, under 2\ :sup:`21`.
 
 Normalization and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +107,7 @@ Each row has one reciprocal. With P2 = floor(log2(S)), from 9 to 16:
 For each accumulator value X of the row:
 
 - if X = 0, the result is +0 (0x0000);
-- otherwise Y = \|X\| x R exactly (below 2\ :sup:`46`), and the result is Y x 2\ :sup:`-(P2 + 18)` rounded to BF16,
+- otherwise Y = \|X\| x R exactly (below 2\ :sup:`43`), and the result is Y x 2\ :sup:`-(P2 + 18)` rounded to BF16,
   nearest even, with the sign of X. With L the position of the leading one of Y, the BF16 exponent is
   L - P2 - 18 + 127, the 7 mantissa bits are bits L-1 to L-7 of Y, and the rounding looks at bit L-8 and the bits
   below it. A carry out of the mantissa raises the exponent by one. The result is always a normal number.
@@ -141,8 +142,9 @@ clamped difference C             13 bits                    2\ :sup:`-10`
 base-2 difference U              10 bits                    2\ :sup:`-6`
 weight W                         E4M3, Nw up to 512         2\ :sup:`-9`
 weight sum S                     17 bits                    2\ :sup:`-9`
-value product, rounded           sign and 31 bits           2\ :sup:`-12`
-accumulator X                    32-bit two's complement    2\ :sup:`-12`
+value product, rounded           sign and 21 bits           2\ :sup:`-12`
+accumulator X                    32-bit two's complement,   2\ :sup:`-12`
+                                 29 bits used
 reciprocal R                     16 bits                    2\ :sup:`-(P2+15)`
 output                           BF16                       \-
 ================================ ========================== =============================
