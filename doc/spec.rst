@@ -6,10 +6,14 @@ against 1 to 128 keys. It is one of 24 tiles of an inference accelerator and is 
 that closes at 833 ps (1.2 GHz) on the core clock at SS, 0.63 V, 100 C with 5% OCV.
 
 The DMA loads Q, K and V into six 256 x 128 SRAMs over the load port. A ``START`` on the register ring then runs the
-head two query rows at a time, one row in each of two lanes. Each row pair takes a first pass that finds each row's
+head ``LANES`` query rows at a time, one row in each lane. Each row group takes a first pass that finds each row's
 maximum score and a second pass that recomputes the scores, turns them into weights and accumulates the weighted
 values. The normalizer divides each row by its weight sum and sends BF16 results out of the output port while the next
-pair runs. The ports, registers and every outcome visible at them are given in the interface document.
+group runs. The ports, registers and every outcome visible at them are given in the interface document.
+
+The RTL is written for ``LANES`` from 1 to 2. The tile is built with ``LANES`` = 1, chosen at the first synthesis
+because it comes nearest the planned size of about 51,000 placed cells (section Sizing). A group is then a single row,
+and the throughput goal becomes 52,000 cycles for a 64 x 64 head.
 
 Formats and arithmetic
 ----------------------
@@ -174,12 +178,13 @@ and holds the last word read (see Stall).
 Schedule
 --------
 
-A run with ``HEAD_SIZE`` H and ``KEY_COUNT`` N processes P = ceil(H / 2) row pairs. Pair p holds rows 2p (lane 0) and
-2p + 1 (lane 1). When H is odd, lane 1 computes an unused row in the last pair and its results are not sent.
+A run with ``HEAD_SIZE`` H and ``KEY_COUNT`` N processes P = ceil(H / ``LANES``) row groups. With two lanes, group p
+is a pair of rows, 2p in lane 0 and 2p + 1 in lane 1, and when H is odd, lane 1 computes an unused row in the last
+pair and its results are not sent. With one lane, group p is row p, read from q0 for even p and q1 for odd p at address
+(p / 2) x 4 + w. The text below says pair for a group, as the schedule is the same for both.
 
 The array works in slots of four cycles. In a score slot for key j, cycle w (0 to 3) reads K word w of key j, from k0
-at address 2j + w/2 for even w and k1 at the same address for odd w, and each lane reads Q word w of its row at address
-4p + w of its own Q SRAM. Each lane multiplies the two words element by element and adds the 16 products into its
+at address 2j + w/2 for even w and k1 at the same address for odd w, and each lane reads Q word w of its row from its Q SRAM. Each lane multiplies the two words element by element and adds the 16 products into its
 score sum. In a value slot for key j, cycle w reads V word w of key j from v0 or v1 in the same way, and each lane
 multiplies it by its row's weight for key j and adds the 16 rounded products into accumulators 16w to 16w+15.
 
@@ -195,7 +200,7 @@ Passes
 V word 0 of key j is therefore read 17 cycles after K word 3 of key j, and the run takes, in array cycles,
 
 - 4N + P x (8N + 16) + (P - 1) x 4 x (N - 2) for N >= 2, which is 12PN + 8P + 8;
-- 4 + P x 24 + (P - 1) x 0 for N = 1, since every first pass after the first fits in the free slots.
+- 4 + 24P for N = 1, since every first pass after the first fits in the free slots.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -229,23 +234,24 @@ computes the reciprocal from that copy, so the next pair may restart its sums at
 Cycle budget
 ~~~~~~~~~~~~
 
-The throughput goal is a 64-row, 64-key head in at most 26,000 cycles, from the first accepted load beat to the last
-accepted output beat, with ``out_ready`` held high.
+The throughput goal is a 64-row, 64-key head in at most 26,000 x 2 / ``LANES`` cycles, from the first accepted load
+beat to the last accepted output beat, with ``out_ready`` held high. That is 52,000 cycles for the tile as built.
 
-=============================================== ========
-phase, H = 64, N = 64                           cycles
-=============================================== ========
-load Q: 128 beats, two cycles each               256
-load K and V: 256 beats                          256
-start over the ring, about two ``ring_clk``       20
+=============================================== ============= =============
+phase, H = 64, N = 64                           ``LANES`` = 1 ``LANES`` = 2
+=============================================== ============= =============
+load Q: 128 beats, two cycles each              256           256
+load K and V: 256 beats                         256           256
+start over the ring, about two ``ring_clk``     20            20
 cycles and two synchronisers
-32 row pairs: 12 x 32 x 64 + 8 x 32 + 8          24,840
-drain of the last pair: reciprocal, 32 scaling   60
-cycles and the output registers
-total                                           25,432
-=============================================== ========
+row groups: 12PN + 8P + 8                       49,672        24,840
+drain of the last group: reciprocal, scaling    60            60
+and the output registers
+total                                           50,264        25,432
+goal                                            52,000        26,000
+=============================================== ============= =============
 
-The margin is 568 cycles, or 2.2%, so every extra cycle in a pair costs 32.
+The margin at ``LANES`` = 1 is 1,736 cycles, or 3.3%, and every extra cycle in a group costs 64.
 
 Units
 -----
@@ -266,8 +272,17 @@ wrappers            ``sync_bit``,     two-flop synchroniser, clock gate with tes
                     ``clock_gate``
 =================== ================= ===============================================================================
 
+Sizing
+------
+
 ``LANES`` is the sizing parameter, planned at 2. The architecture accepts 1 to 3 with throughput in proportion, and a
-change scales the cycle goal to 26,000 x 2 / ``LANES``. ``LANES`` = 3 needs a seventh SRAM and another floorplan.
+change scales the cycle goal to 26,000 x 2 / ``LANES``. ``LANES`` = 3 needs a seventh SRAM and another floorplan, and
+the RTL does not support it.
+
+The first synthesis gave 64,658 cells at ``LANES`` = 2 and 43,740 at ``LANES`` = 1. With the plan's allowance of
+9,000 cells for the clock tree, scan hold, port buffers and SRAM hold buffers, and a few per cent of repair buffers,
+the placed sizes come to about 78,000 and 55,000 cells, so ``LANES`` = 1 is the nearer to 51,000. The run record
+of the first synthesis has the counts per unit.
 
 Clocks, resets and scan
 -----------------------

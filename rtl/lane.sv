@@ -249,7 +249,6 @@ module lane (
     .clk(clk),
     .scan_en(scan_en),
     .stall(stall),
-    .active_next(value_next),
     .group(value_group),
     .select_next(select_next),
     .resolve_next(resolve_active),

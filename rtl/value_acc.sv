@@ -2,7 +2,6 @@ module value_acc (
   input  logic              clk,
   input  logic              scan_en,
   input  logic              stall,
-  input  logic              active_next,
   input  logic [3:0]        group,
   input  logic [3:0]        select_next,
   input  logic              resolve_next,
@@ -35,7 +34,6 @@ module value_acc (
   // group, so the adders start from zero, and a resolve pass adds zero.
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     logic [3:0] select_bank;
-    logic       read_bank;
     logic       resolve_bank;
 
     clock_gate u_select_gate (
@@ -47,15 +45,10 @@ module value_acc (
 
     always_ff @(posedge select_clk[q]) begin
       select_bank <= select_next;
-      read_bank <= !active_next;
       resolve_bank <= resolve_next;
     end
 
-    // The read port shares the group muxes, because the normalizer reads a lane only while no value word or resolve
-    // pass is in flight.
-    for (genvar g = 0; g < 4; g++) begin : g_select
-      assign group_select[q][g] = select_bank[g] || (read_bank && read_group[3:2] == 2'(g));
-    end
+    assign group_select[q] = select_bank;
 
     assign resolve[q] = resolve_bank;
   end
@@ -109,14 +102,18 @@ module value_acc (
   end
 
   // read port
+  // It has its own muxes, apart from the adders' group select, so that no path from the normalizer reaches an
+  // accumulator. The carries are clear at read-out, so bits 28:0 are the value.
   for (genvar i = 0; i < 4; i++) begin : g_read
     logic [WIDTH-1:0] entry;
+    logic             entry_nan;
 
-    assign entry = selected[{read_group[1:0], 2'(i)}];
+    assign entry = group_value[read_group[3:2]][{read_group[1:0], 2'(i)}];
+    assign entry_nan = group_nan[read_group[3:2]][{read_group[1:0], 2'(i)}];
 
     always_ff @(posedge clk) begin
       read_value[i] <= 32'(signed'(entry[28:0]));
-      read_nan[i] <= selected_nan[{read_group[1:0], 2'(i)}];
+      read_nan[i] <= entry_nan;
     end
   end
 
