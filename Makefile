@@ -1,9 +1,17 @@
 PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/attn_tile.toml
+SIGNOFF_THREADS ?= 4
 
-.PHONY: all model-check cases cases-check
+include flow/flow.mk
 
-all: model-check cases-check
+.PHONY: all ci model-check cases cases-check unit function-ci early-ci
 
+all: ci
+
+ci:
+	bash scripts/ci.sh
+
+# reference model and cases
 model-check:
 	$(PYTHON) model/check_model.py
 
@@ -12,3 +20,15 @@ cases:
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+
+# unit benches
+unit:
+	$(MAKE) -f tests/unit/unit.mk unit
+	$(MAKE) -f tests/unit/normalizer.mk unit-normalizer
+
+# sign-off groups that CI runs
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function
+
+early-ci: $(FLOW_BUILD)/10_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early

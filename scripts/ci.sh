@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    echo "PASS $1"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $1 (log build/ci/$1.log)"
+    tail -20 "build/ci/$1.log"
+    failed=$((failed + 1))
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $?
+}
+
+step model make model-check cases-check
+step unit make unit
+
+# the function checks use other cores than the flow, so they run beside it
+make function-ci > build/ci/function.log 2>&1 &
+function_job=$!
+
+step flow make flow-ci
+step early make early-ci
+
+wait $function_job
+record function $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
