@@ -3,6 +3,7 @@ SIGNOFF_CONFIG = signoff/attn_tile.toml
 SIGNOFF_THREADS ?= 4
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
 

@@ -132,7 +132,8 @@ def special_case():
         k_rows[key][3] = code_of(value)
 
     q_rows[1] = [nearest_e4m3(generator.gauss(0.0, 1.0)) for _ in range(model.HEAD_DIMENSION)]
-    q_rows[1][10] = NEGATIVE_NAN
+    # the NaNs of row 1 and of knan sit in words 1 and 3, since the score carries its NaN flag from word to word
+    q_rows[1][26] = NEGATIVE_NAN
 
     # row 2 has key 5 far above every other key
     q_rows[2] = [nearest_e4m3(generator.gauss(0.0, 0.5)) for _ in range(model.HEAD_DIMENSION)]
@@ -188,7 +189,7 @@ def tie_values(weight, odd_quotient):
 
 def knan_case():
     q_rows, k_rows, v_rows, head_size, key_count = random_case(7002, 2, 3)
-    k_rows[1][37] = NAN
+    k_rows[1][61] = NAN
     return q_rows, k_rows, v_rows, head_size, key_count
 
 

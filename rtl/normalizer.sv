@@ -264,15 +264,22 @@ module normalizer #(
     .gated_clk(capture_clk)
   );
 
+  logic [127:0]                             read_value;
+  logic [3:0]                               read_nan;
+
+  // Icarus takes only one variable select on a packed array, so the lane is selected here
+  assign read_value = acc_value[read_lane];
+  assign read_nan = acc_nan[read_lane];
+
   always_ff @(posedge capture_clk) begin
     capture_lane <= read_lane;
     capture_last <= read_last;
     for (int k = 0; k < 4; k++) begin
-      capture_sign[k] <= acc_value[read_lane][k][31];
-      capture_magnitude[k] <= acc_value[read_lane][k][31]
-                              ? MAGNITUDE_BITS'(-acc_value[read_lane][k])
-                              : acc_value[read_lane][k][MAGNITUDE_BITS-1:0];
-      capture_nan[k] <= acc_nan[read_lane][k] || row_nan[read_lane];
+      capture_sign[k] <= read_value[32 * k + 31];
+      capture_magnitude[k] <= read_value[32 * k + 31]
+                              ? MAGNITUDE_BITS'(-read_value[32 * k +: 32])
+                              : read_value[32 * k +: MAGNITUDE_BITS];
+      capture_nan[k] <= read_nan[k] || row_nan[read_lane];
     end
   end
 

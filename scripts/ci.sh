@@ -24,6 +24,7 @@ step() {
 
 step model make model-check cases-check
 step unit make unit
+step four-state make four-state four-state-negative
 
 # the function checks use other cores than the flow, so they run beside it
 make function-ci > build/ci/function.log 2>&1 &

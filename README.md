@@ -1,0 +1,56 @@
+# Merced-ATTN attention tile
+
+`attn_tile` computes one head of softmax(Q K^T / 8) V with a head dimension of 64, for up to 128 query rows against
+up to 128 keys, in FP8 E4M3 with BF16 results. It is one of 24 tiles of an encoder inference accelerator, hardened as a
+flat ASAP7 macro with six 256 x 128 SRAMs and clocked at 1.2 GHz (833 ps at SS, 0.63 V, 100 C, 5% OCV). The tile is
+built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec.rst, section Sizing.
+
+![placed attn_tile](doc/attn_tile_placed.png)
+
+Placement of commit 5a0aa18: the six SRAMs in two rows at the west with pins facing east, the lane and normalizer to
+the east, and the bands of M7 tracks kept for the chip's buses (hatched).
+
+**Status: not signed off.** The design is placed at its clock. The clock tree, routing, GDS and the full sign-off run
+have not been done yet.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +7.5 ps worst slack, 0 TNS, ideal clocks, after placement | placement-1, 5a0aa18 |
+| hold at FF, 8 ps uncertainty | no negative slack | not measured: no clock tree yet | |
+| ring clock | 4.0 ns, asynchronous | ring paths met with ideal clocks after placement | placement-1, 5a0aa18 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | constrained in the SDC; judged only after the clock tree | |
+| core-domain skew | 80 ps | not measured: no clock tree yet | |
+| modes | functional and scan shift at 100 MHz | both SDCs written; `signoff --early` passes both; shift timing not yet judged | placement-1, 5a0aa18 |
+| starting utilization, aspect | 52%, at most 1.3 | 52% of a 146.1 x 189.5 um core, aspect 1.297 | placement-1, 5a0aa18 |
+| SLVT share | at most 35% of cells | 25.5% after placement | placement-1, 5a0aa18 |
+| static IR drop | 3% per rail, 3 mW per SRAM | not measured | |
+| size | about 51,000 placed cells | 46,506 cells and 6,037 taps placed (synthesis 45,699) | placement-1, 5a0aa18 |
+| throughput, 64 x 64 head | 26,000 cycles at two lanes, 52,000 at one | 50,247 cycles (bench workload run) | bench, 25ac1f7 |
+| results | bit-exact against the reference model | all twelve bench runs pass | bench, 25ac1f7 |
+
+The specification's limits still carry the two-lane cycle goal of 26,000, so `bench_cycles` stands in signoff/pending.
+
+## Using it
+
+    make ci            # the landing checks that .ci/run runs: model, unit benches, sign-off function checks,
+                       # the flow through detailed placement, the floorplan check and signoff --early
+    make synth         # synthesis with the per-unit cell table
+    make place         # the flow through detailed placement
+    make unit          # unit benches of the lane, softmax unit and normalizer
+
+The build goes to `build/`. Runs and their records are in runs/, the specification and notes in doc/.
+
+## Tools
+
+The project needs the `signoff` command (its sign-off: only SIGNOFF PASS from it is signed off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with the slang front end, Verilator, Icarus
+Verilog, KLayout and Python 3.
+
+## Open items
+
+- Clock tree, routing, GDS, hand-off views and the full `signoff run`: not done.
+- The cycle goal in the specification's limits is the two-lane figure (signoff/pending).
+- The normalizer is 13,770 cells against a planned 6,000, and the lane with its softmax unit about 25,300 against
+  16,000; see runs/first_synthesis.rst.
