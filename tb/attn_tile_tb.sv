@@ -232,6 +232,9 @@ module attn_tile_tb;
     if (!rst_n && core_low_edges >= 3)
       core_reset_seen = 1'b1;
     core_reset_span = !rst_n || core_high_edges <= 35;
+
+    // The registered outputs may follow the synchronised reset one edge late. They are checked from four edges
+    // after the first edge that sees rst_n low until 33 edges after the first that sees it high.
     core_reset_effect = core_fall_edges >= 4 && (!rst_n || core_high_edges <= 33);
 
     if (cycle >= watchdog_cycles) begin
