@@ -4,47 +4,56 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete
 cases through it. A second round of cases on the plan followed (rows S1 to S5). Every row below gives the failing case,
 its severity, what was done, and the test or run that covers it. The result column says what that test showed on the
-design as it stands.
+design as it stands, at commit bf26950 (bench) and in the placement run of commit 5a0aa18.
 
 ===== ============================================ ========= ================================================ ================================== ==========
 id    failing case                                 severity  fix                                              covered by                         result
 ===== ============================================ ========= ================================================ ================================== ==========
-R1    a 4 x 4 head: the next pair's first value    serious   the stall freezes only the array side; the       bench runs ``short`` and           see below
+R1    a 4 x 4 head: the next pair's first value    serious   the stall freezes only the array side; the       bench runs ``short`` and           pass
       slot comes before the normalizer has read              normalizer and output buffer are never frozen    ``backpressure``
       the accumulators, the stall froze the                  by it and wait only on a full buffer
       normalizer too, and the tile hung
-R2    a stall set in the cycle after a K read      serious   the SRAM wrapper's hold register loads after     bench run ``stalls``; assertion    see below
+R2    a stall set in the cycle after a K read      serious   the SRAM wrapper's hold register loads after     bench run ``stalls``; assertion    pass
       loses the word, since the macro drives                 every read, ungated by the stall, and is         in ``sram_wrap``
       unknown data without a read                            presented when the last edge had no read
-R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          see below
+R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          pass [1]_
       a beat when ready falls                                pin to its first register, with a skid register  ``workload``; port budgets in
                                                                                                               sign-off timing
-R4    a ring reset alone makes a start toggle      serious   level request with acknowledge, dropped on       bench runs ``core_reset`` and      see below
+R4    a ring reset alone makes a start toggle      serious   level request with acknowledge, dropped on       bench runs ``core_reset`` and      pass
       look like a new start; a ``START`` in a                acknowledge, ring reset or core in reset;        ``ring_reset``
       core reset is lost or replayed                         ``START`` refused in a core reset
-R5    ``STATUS`` right after ``START`` shows the   serious   pending bit from an accepted ``START`` to the    bench run ``status``
+R5    ``STATUS`` right after ``START`` shows the   serious   pending bit from an accepted ``START`` to the    bench run ``status``               pass
       old done, and a size write races the core's            acknowledge reads as busy; size and ``START``
       capture                                                writes refused while pending or busy
-R6    value work first in a period makes every     serious   score work first; V word 0 read 17 cycles after  assertion on the weight latency    see below
+R6    value work first in a period makes every     serious   score work first; V word 0 read 17 cycles after  assertion on the weight latency    pass
       value slot wait 5 to 6 cycles, over 10,000             K word 3; weight depth at most 16 cycles         in every run; ``FIGURE cycles``
       cycles for 64 x 64                                                                                      of ``workload``
-R7    a ``LANES`` other than 2 breaks the locked   serious   ``LANES`` = 3 needs a seventh SRAM and a new     cell counts and the ``LANES``      see below
+R7    a ``LANES`` other than 2 breaks the locked   serious   ``LANES`` = 3 needs a seventh SRAM and a new     cell counts and the ``LANES``      one lane
       cycle goal and the macro count                         floorplan; any change re-locks the cycle goal    decision in runs/
-R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   see below
+R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   46,506
                                                              held by placed cells against 51,000
-R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   see below
+R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   open [2]_
       from the size estimate                                 buffers and 4,000 for SRAM hold buffers          runs/
-S1    a core reset during the start handshake      serious   pending clears when core in reset drops the      bench run ``core_reset`` (short    see below
+S1    a core reset during the start handshake      serious   pending clears when core in reset drops the      bench run ``core_reset`` (short    pass
       leaves pending stuck, or a short core reset            request; the core's reset and in-reset bit are   reset right after ``START``)
       lets the core see the old request again                stretched by 32 cycles
 S2    the acknowledge crosses one ring cycle       serious   pending is kept two ring cycles after the        by design; an RTL simulation gives open
       before busy and done, so ``STATUS`` reads              synchronised acknowledge                         every synchroniser equal latency
       the old done for one cycle                                                                              and cannot show the race
-S3    the next pair restarts the weight sums       serious   each row's final sum is copied to a hold-over    bench runs ``short`` (``sums``,    see below
+S3    the next pair restarts the weight sums       serious   each row's final sum is copied to a hold-over    bench runs ``short`` (``sums``,    pass
       before the normalizer has used them                    register at the pair's last value accumulation   4 x 2) and ``backpressure``
-S4    power via stacks leave M7 pads on tracks     serious   M7 tracks reserved in bands, every M6 to M8 via  the floorplan check script         see below
+S4    power via stacks leave M7 pads on tracks     serious   M7 tracks reserved in bands, every M6 to M8 via  the floorplan check script         pass [3]_
       that the top level reserves                            stack placed between bands
-S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low from the start of a run to   bench run ``status``               see below
+S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low from the start of a run to   bench run ``status``               pass
       defined                                                its last SRAM read; accepted beats finish their
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
+
+.. [1] The port budgets are judged only once the clock tree is built.
+.. [2] Placed counts are in the run records; routed counts wait for the first route.
+.. [3] Checked on the placed grid, 0 of 1,260 M7 shapes on a reserved track; routed wires wait for the first route.
+
+The weight reaches the multipliers 13 cycles after the read of K word 3, and the lane asserts at most 16 in every run.
+The bench's workload run took 50,247 cycles against the 52,000 that one lane scales the goal to. The race of S2
+depends on synchroniser delays that differ from bit to bit, which an RTL simulation does not model, so no test
+shows it; the fix rests on the pending bit being held two ring cycles after the acknowledge.
