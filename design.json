@@ -55,7 +55,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=full",

@@ -20,8 +20,10 @@ ring_rst_n in    ring reset, active low, asynchronous at the pin
 Each reset is synchronised in its own domain by two flip-flops. A reset must be held for at least two cycles of its
 own clock, with the clock running.
 
-The core reset takes effect two ``clk`` cycles after ``rst_n`` falls. After ``rst_n`` rises, the core stays in reset
-for two synchronising cycles and then 32 more cycles. The stretch makes sure that the ring node has seen the core in
+The core reset takes effect two ``clk`` cycles after ``rst_n`` falls: ``ld_ready`` and ``out_valid`` are low from the
+third rising edge of ``clk`` that samples ``rst_n`` low. After ``rst_n`` rises, the core stays in reset for two
+synchronising cycles and then 32 more cycles, and ``ld_ready`` rises so that the first beat can be taken at the 36th
+rising edge after the first edge that samples ``rst_n`` high. The stretch makes sure that the ring node has seen the core in
 reset, and has dropped any start request, before the core can take a new one (see Resets of one domain).
 
 The ring reset takes effect two ``ring_clk`` cycles after ``ring_rst_n`` falls and ends two cycles after it rises.
@@ -136,7 +138,8 @@ A read of ``HEAD_SIZE`` or ``KEY_COUNT`` returns the value in bits 7:0 and zero 
 ======= ============== =====================================================================================
 bit     name           meaning
 ======= ============== =====================================================================================
-0       busy           a run is in progress, or a start is pending (accepted and not yet acknowledged)
+0       busy           a run is in progress, from its start until its last output beat is taken, or a start is
+                       pending (accepted and not yet acknowledged)
 1       done           the last run has delivered its last output beat; low while busy
 2       error          a request was refused since the last read of ``STATUS``
 3       load error     a beat of kind 3 was accepted since the last run started or core reset
