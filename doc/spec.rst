@@ -318,11 +318,18 @@ The outline is near square, with an aspect ratio of at most 1.3, at a starting u
 cell area of the first synthesis and the six macros of 1,404 um\ :sup:`2` each. The outline is fixed at RTL freeze.
 
 Data flows from west to east. The load unit sits against the west pins. The SRAMs form two rows of three west of
-centre, pins facing east, each Q macro next to its own lane and K and V behind it. The K/V select sits at mid-height
-just east of the SRAMs, and its two broadcast registers sit at the near edge of each lane. Lane 0 fills the south half
-and lane 1 the north half, each with its multipliers next to the broadcast register, its tree and softmax unit behind
-them and its accumulators towards the east. The normalizer and output buffer sit against the east pins, and the ring
-node and the synchronisers at the north edge.
+centre, pins facing east, V at the west, then K, then Q next to the lane. The K/V select sits at mid-height just east
+of the SRAMs. With two lanes, lane 0 fills the south half and lane 1 the north half, each beside its own Q macro and
+with its broadcast register at its near edge. With one lane, as built, the lane fills the area east of the SRAMs and
+reads both Q macros, with its multipliers next to the broadcast register, its tree and softmax unit behind them and its
+accumulators towards the east. The normalizer and output buffer sit against the east pins, and the ring node and the
+synchronisers at the north edge.
+
+The first synthesis gave 5,976 um\ :sup:`2` of cells and the six macros take 8,427 um\ :sup:`2`, so 52% starting
+utilization needs 27,698 um\ :sup:`2` of core. The flow makes the core 146.1 x 189.5 um (aspect 1.297): the height
+holds two macros of 84 um with the channel between the rows, and the width follows from the area. Channels of 12 um
+between the SRAM columns carry the 267 pins of each macro's east edge and leave room for the hold buffers that every
+macro input needs (50 ps of hold).
 
 Routing and power
 -----------------
