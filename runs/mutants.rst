@@ -1,9 +1,9 @@
 Mutants and coverage
 ====================
 
-``signoff run signoff/attn_tile.toml --only coverage,mutants`` on commit c9918b8, the same draw as CI's. Coverage passed
-its three items (lines and branches of all runs together at 90% or more). The mutants check passed both bars; the
-first run, on commit 2271736's RTL with the earlier NaN cases, left three survivors::
+``signoff run signoff/attn_tile.toml --only coverage,mutants``, as CI runs it. Coverage passed its three items (lines
+and branches of all runs together at 90% or more), and the mutants check passed both bars. The first run, on commit
+25ac1f7 with the earlier NaN cases, left three survivors::
 
     note: survivor 27 (all): rtl/score_tree.sv:110: g_lane[0].u_lane.u_tree.running_nan inverted
     note: survivor 95 (control): rtl/lane.sv:200: 'weight_count == 2'd2' inverted, in the logic of g_lane[0].u_lane.weight_tail
@@ -12,7 +12,7 @@ first run, on commit 2271736's RTL with the earlier NaN cases, left three surviv
 Survivor 27 inverts the score's NaN flag as it is carried from word to word. A NaN in word 0 or word 2 of a row still
 comes out as NaN under the mutant, and a NaN in word 1 or 3 is lost. The special and knan cases had their NaNs in words
 0 and 2 (elements 10 and 37). The generator now puts them in words 1 and 3 (elements 26 and 61), and the mutant is
-caught by the ``special`` run.
+caught by the ``special`` run. The CI run of commit bf26950 left only survivors 95 and 104.
 
 Survivor 95 changes the weight queue only when a weight is pushed and another popped in the same cycle. A weight arrives
 13 cycles after K word 3 of its key, 8j + 16 in the key's second-pass periods, and is popped at the start of its value
