@@ -34,8 +34,7 @@ Register ring
 The ring is a daisy chain: ``ring_out_valid`` and ``ring_out_data`` of one tile drive ``ring_in_valid`` and
 ``ring_in_data`` of the next, and the last tile's output returns to the ring master. Each tile adds one ``ring_clk``
 cycle. The master addresses the k-th tile after it with a hop count of k - 1, and the reply arrives after the words
-have passed every tile. The ring pins sit on the north edge, the input pins west of the output pins, so that tiles in
-a row chain with short wires.
+have passed every tile. The ring pins sit on the north edge, east of the SRAM columns.
 
 Load and output ports
 ---------------------
@@ -64,5 +63,15 @@ Scan
 
 There are nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. ``scan_en`` at 1 shifts all of them and
 opens every clock gate. In scan shift both clocks run at 100 MHz. The chains are built from SDFH flip-flops, which have
-only an inverted output, so a chain may invert its data. The length and inversion of each chain are given below, from
-the stitched netlist.
+only an inverted output, so a chain may invert its data. The chains are stitched by location after global
+placement, so their lengths and order follow the placement. In the placement of commit 5a0aa18:
+
+===== ============== ============ =========
+chain clock          flip-flops   inverts
+===== ============== ============ =========
+0-6   ``clk``        759 each     yes
+7     ``clk``        755          yes
+8     ``ring_clk``   66           no
+===== ============== ============ =========
+
+No chain ends on the first stage of a synchroniser.
