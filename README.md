@@ -10,23 +10,23 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 Placement of commit 5a0aa18: the six SRAMs in two rows at the west with pins facing east, the lane and normalizer to
 the east, and the bands of M7 tracks kept for the chip's buses (hatched).
 
-**Status: not signed off.** The design is placed at its clock. The clock tree, routing, GDS and the full sign-off run
-have not been done yet.
+**Status: not signed off.** The design meets its clock at SS and hold at FF after the clock tree and global route, by
+the flow's own timing with estimated parasitics. Detailed routing, the GDS and the full sign-off run are not done.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +7.5 ps worst slack, 0 TNS, ideal clocks, after placement | placement-1, 5a0aa18 |
-| hold at FF, 8 ps uncertainty | no negative slack | not measured: no clock tree yet | |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +9.8 ps worst slack, 0 TNS, propagated clocks, after global route (+7.5 ps after placement) | global-route-1, c9918b8 |
+| hold at FF, 8 ps uncertainty | no negative slack | +13.1 ps after global route (SRAM inputs +15.1 ps) | global-route-1, c9918b8 |
 | ring clock | 4.0 ns, asynchronous | ring paths met with ideal clocks after placement | placement-1, 5a0aa18 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | constrained in the SDC; judged only after the clock tree | |
-| core-domain skew | 80 ps | not measured: no clock tree yet | |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | met within the setup and hold figures above; not yet judged by the sign-off command | global-route-1, c9918b8 |
+| core-domain skew | 80 ps | 72.6 ps at SS, 46.1 ps at FF, insertion 365 ps mean at SS, after the tree | clock-tree-1, c9918b8 |
 | modes | functional and scan shift at 100 MHz | both SDCs written; `signoff --early` passes both; shift timing not yet judged | placement-1, 5a0aa18 |
 | starting utilization, aspect | 52%, at most 1.3 | 52% of a 146.1 x 189.5 um core, aspect 1.297 | placement-1, 5a0aa18 |
 | SLVT share | at most 35% of cells | 25.5% after placement | placement-1, 5a0aa18 |
 | static IR drop | 3% per rail, 3 mW per SRAM | not measured | |
-| size | about 51,000 placed cells | 46,506 cells and 6,037 taps placed (synthesis 45,699) | placement-1, 5a0aa18 |
+| size | about 51,000 placed cells | 46,506 cells placed, 55,712 after the tree and hold repair, and 6,037 taps (synthesis 45,699) | global-route-1, c9918b8 |
 | throughput, 64 x 64 head | 26,000 cycles at two lanes, 52,000 at one | 50,247 cycles (bench workload run) | bench, 25ac1f7 |
 | results | bit-exact against the reference model | all twelve bench runs pass | bench, 25ac1f7 |
 
@@ -50,7 +50,10 @@ Verilog, KLayout and Python 3.
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the full `signoff run`: not done.
+- Detailed routing, GDS, hand-off views and the full `signoff run`: not done. The figures after the placement come
+  from the flow's own timing with estimated parasitics, not from the sign-off command.
+- Scan hold: SDFH has a hold check on its scan input, and about 7,400 hold buffers went into the chains, above the
+  plan's allowance (runs/clock_tree_and_global_route.rst).
 - The cycle goal in the specification's limits is the two-lane figure (signoff/pending).
 - The normalizer is 13,770 cells against a planned 6,000, and the lane with its softmax unit about 25,300 against
   16,000; see runs/first_synthesis.rst.
