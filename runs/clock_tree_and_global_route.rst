@@ -1,7 +1,8 @@
 Clock tree and global route
 ===========================
 
-The placed database of the one-lane tile (the RTL of commit c9918b8, placed like placement-1) was taken through the
+The placed database of the one-lane tile (the RTL of commit 225a0c0, placed like placement-1; the later normalizer
+edit of commit c9918b8 was proved equal by Yosys) was taken through the
 clock tree and global route with ``flow/backend.mk`` at 6 threads. The SRAM clock pins were taken off the tree before
 clock tree synthesis and hung on the register tree afterwards, and clock wires were estimated on M5. After the tree the
 SDC was sourced again, so the port budgets follow the tree, and setup and hold were repaired at SS and FF together with

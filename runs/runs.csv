@@ -2,5 +2,5 @@ run,commit,date,stage reached,LANES,cells,core um,utilization %,WNS ps (SS),TNS 
 first-synthesis-2,1df24ed,2026-12-19,synthesis,2,64658 (synthesis),,,,,,,,first_synthesis.rst
 first-synthesis-1,225a0c0,2026-12-19,synthesis,1,43740 (synthesis),,,,,,,,first_synthesis.rst
 placement-1,5a0aa18,2026-12-20,detailed placement,1,46506 + 6037 taps,146.1 x 189.5,55,+7.5,0,-7.6 (ideal clocks),not run,not run,placement.rst
-clock-tree-1,c9918b8,2026-12-20,clock tree,1,55225,146.1 x 189.5,,+4.0,0,+9.0 (FF),,,clock_tree_and_global_route.rst
-global-route-1,c9918b8,2026-12-20,global route,1,55712,146.1 x 189.5,,+9.8,0,+13.1 (FF),0,,clock_tree_and_global_route.rst
+clock-tree-1,225a0c0,2026-12-20,clock tree,1,55225,146.1 x 189.5,,+4.0,0,+9.0 (FF),,,clock_tree_and_global_route.rst
+global-route-1,225a0c0,2026-12-20,global route,1,55712,146.1 x 189.5,,+9.8,0,+13.1 (FF),0,,clock_tree_and_global_route.rst

@@ -17,16 +17,16 @@ the flow's own timing with estimated parasitics. Detailed routing, the GDS and t
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +9.8 ps worst slack, 0 TNS, propagated clocks, after global route (+7.5 ps after placement) | global-route-1, c9918b8 |
-| hold at FF, 8 ps uncertainty | no negative slack | +13.1 ps after global route (SRAM inputs +15.1 ps) | global-route-1, c9918b8 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +9.8 ps worst slack, 0 TNS, propagated clocks, after global route (+7.5 ps after placement) | global-route-1, 225a0c0 |
+| hold at FF, 8 ps uncertainty | no negative slack | +13.1 ps after global route (SRAM inputs +15.1 ps) | global-route-1, 225a0c0 |
 | ring clock | 4.0 ns, asynchronous | ring paths met with ideal clocks after placement | placement-1, 5a0aa18 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | met within the setup and hold figures above; not yet judged by the sign-off command | global-route-1, c9918b8 |
-| core-domain skew | 80 ps | 72.6 ps at SS, 46.1 ps at FF, insertion 365 ps mean at SS, after the tree | clock-tree-1, c9918b8 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | met within the setup and hold figures above; not yet judged by the sign-off command | global-route-1, 225a0c0 |
+| core-domain skew | 80 ps | 72.6 ps at SS, 46.1 ps at FF, insertion 365 ps mean at SS, after the tree | clock-tree-1, 225a0c0 |
 | modes | functional and scan shift at 100 MHz | both SDCs written; `signoff --early` passes both; shift timing not yet judged | placement-1, 5a0aa18 |
 | starting utilization, aspect | 52%, at most 1.3 | 52% of a 146.1 x 189.5 um core, aspect 1.297 | placement-1, 5a0aa18 |
 | SLVT share | at most 35% of cells | 25.5% after placement | placement-1, 5a0aa18 |
 | static IR drop | 3% per rail, 3 mW per SRAM | not measured | |
-| size | about 51,000 placed cells | 46,506 cells placed, 55,712 after the tree and hold repair, and 6,037 taps (synthesis 45,699) | global-route-1, c9918b8 |
+| size | about 51,000 placed cells | 46,506 cells placed, 55,712 after the tree and hold repair, and 6,037 taps (synthesis 45,699) | global-route-1, 225a0c0 |
 | throughput, 64 x 64 head | 26,000 cycles at two lanes, 52,000 at one | 50,247 cycles (bench workload run) | bench, 25ac1f7 |
 | results | bit-exact against the reference model | all twelve bench runs pass | bench, 25ac1f7 |
 
