@@ -27,8 +27,8 @@ the flow's own timing with estimated parasitics. Detailed routing, the GDS and t
 | SLVT share | at most 35% of cells | 25.5% after placement | placement-1, 5a0aa18 |
 | static IR drop | 3% per rail, 3 mW per SRAM | not measured | |
 | size | about 51,000 placed cells | 46,506 cells placed, 55,712 after the tree and hold repair, and 6,037 taps (synthesis 45,699) | global-route-1, 225a0c0 |
-| throughput, 64 x 64 head | 26,000 cycles at two lanes, 52,000 at one | 50,247 cycles (bench workload run) | bench, 25ac1f7 |
-| results | bit-exact against the reference model | all twelve bench runs pass | bench, 25ac1f7 |
+| throughput, 64 x 64 head | 26,000 cycles at two lanes, 52,000 at one | 50,247 cycles (bench workload run) | bench, 2271736 |
+| results | bit-exact against the reference model | all twelve bench runs pass | bench, 2271736 |
 
 The specification's limits still carry the two-lane cycle goal of 26,000, so `bench_cycles` stands in signoff/pending.
 
