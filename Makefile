@@ -3,6 +3,7 @@ SIGNOFF_CONFIG = signoff/attn_tile.toml
 SIGNOFF_THREADS ?= 4
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
@@ -33,3 +34,9 @@ function-ci:
 
 early-ci: $(FLOW_BUILD)/10_placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+# full sign-off: the layout from the RTL, the own checks, then the sign-off command
+.PHONY: signoff
+signoff: layout
+	$(MAKE) check-targets scan-shift four-state
+	signoff run $(SIGNOFF_CONFIG) -j 8

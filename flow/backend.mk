@@ -1,0 +1,66 @@
+BACKEND_THREADS ?= 6
+BACKEND_OPENROAD = openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
+FINAL_DIR = $(FLOW_BUILD)/final
+VIEWS_DIR ?= build/views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl $(FLOW_SDC)
+
+# one openroad stage after placement: script, log name, extra environment
+define backend_stage
+mkdir -p $(FLOW_LOG)
+$(STAGE_TIME) '$(2) %e s %M kB' env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) $(3) \
+	$(BACKEND_OPENROAD) $(1) > $(FLOW_LOG)/$(2).log 2>&1 || { tail -40 $(FLOW_LOG)/$(2).log; exit 1; }
+endef
+
+.PHONY: cts route final views layout
+
+# clock tree
+$(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/cts.tcl,11_cts)
+
+cts: $(FLOW_BUILD)/11_cts.odb
+
+# routing
+$(FLOW_BUILD)/12_groute.odb: $(FLOW_BUILD)/11_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/global_route.tcl,12_groute)
+
+$(FLOW_BUILD)/13_route.odb: $(FLOW_BUILD)/12_groute.odb flow/detail_route.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/detail_route.tcl,13_route)
+
+route: $(FLOW_BUILD)/13_route.odb
+
+# fill, final database, DEF, netlist and parasitics
+$(FINAL_DIR)/attn_tile.def: $(FLOW_BUILD)/13_route.odb flow/finish.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/finish.tcl,14_final)
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written beside the DEF. A lost LEF
+# only warns, and leaves the GDS without vias or cells, so those warnings fail the step.
+$(FINAL_DIR)/attn_tile.gds: $(FINAL_DIR)/attn_tile.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(STAGE_TIME) '14_gds %e s %M kB' env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=attn_tile \
+		-rd in_def=$(FINAL_DIR)/attn_tile.def \
+		-rd in_files="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOG)/14_gds.log 2>&1 || { tail -40 $(FLOW_LOG)/14_gds.log; exit 1; }
+	! grep -E "Cannot determine routing layers|Macro not found in LEF" $(FLOW_LOG)/14_gds.log
+
+final: $(FINAL_DIR)/attn_tile.gds
+
+# hand-off views, one corner a session
+$(VIEWS_DIR)/attn_tile_SS.lib: $(FINAL_DIR)/attn_tile.def flow/views.tcl flow/corners.tcl $(FLOW_SDC)
+	$(call backend_stage,flow/views.tcl,15_views_SS,VIEWS_CORNER=slow VIEWS_DIR=$(VIEWS_DIR))
+
+$(VIEWS_DIR)/attn_tile_FF.lib: $(FINAL_DIR)/attn_tile.def flow/views.tcl flow/corners.tcl $(FLOW_SDC)
+	$(call backend_stage,flow/views.tcl,15_views_FF,VIEWS_CORNER=fast VIEWS_DIR=$(VIEWS_DIR))
+
+$(VIEWS_DIR)/attn_tile.gds: $(FINAL_DIR)/attn_tile.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/attn_tile.gds $(FINAL_DIR)/attn_tile.spef $(VIEWS_DIR)/
+
+views: $(VIEWS_DIR)/attn_tile_SS.lib $(VIEWS_DIR)/attn_tile_FF.lib $(VIEWS_DIR)/attn_tile.gds
+
+layout: final views

@@ -1,0 +1,97 @@
+source flow/corners.tcl
+source flow/stage_report.tcl
+read_corners {slow SS fast FF}
+read_db $::env(FLOW_BUILD)/10_placed.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL* DFFL* DHL* DLL*}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7, mostly at M5's 19.
+set_wire_rc -clock -layer M5
+
+# sram clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. Each SRAM clock
+# pin is therefore taken off its net for the tree, and later gets a copy of the leaf buffer nearest to it, among
+# those of the registers that shared its net. Hung straight on a leaf 50 um away, an SRAM clock came 40 ps later.
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set register_pins $iterm 1
+  }
+}
+set sram_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "is_register_clock == 1"] {
+  set sram_pin [sta::sta_to_db_pin $pin]
+  set siblings {}
+  foreach other [[$sram_pin getNet] getITerms] {
+    if {[dict exists $register_pins $other]} {
+      lappend siblings $other
+    }
+  }
+  if {![llength $siblings]} {
+    error "[get_full_name $pin] shares its clock net with no register"
+  }
+  dict set sram_clocks $sram_pin $siblings
+  $sram_pin disconnect
+}
+
+# clock trees for clk and ring_clk
+# The gated banks sit one ICG deeper than the free registers, so levels are balanced across the gates. A tree of
+# BUFx12 alone spread the register arrivals over 72 ps, against 99 ps with BUFx4 and BUFx8 at the leaves.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+  -balance_levels -repair_clock_nets
+
+# sram clock buffers
+set block [ord::get_db_block]
+dict for {sram_pin siblings} $sram_clocks {
+  lassign [$sram_pin getAvgXY] found x y
+  set nearest ""
+  foreach sibling $siblings {
+    set output [[$sibling getNet] getFirstOutput]
+    if {$output eq "NULL"} continue
+    set leaf [$output getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set name [string map {/ _} [[$sram_pin getInst] getName]]_clock
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $sram_pin connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from a copy of %s, %.1f um away" [[$sram_pin getInst] getName] [$nearest getName] \
+    [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+}
+detailed_placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_stage 11_cts_tree
+
+# repair at both corners
+# The platform bars every xp cell, and with them the HB delay cells, which are freed here for hold repair.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 15 -setup_margin 0
+
+# legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(FLOW_BUILD)/11_cts.odb
+
+estimate_parasitics -placement
+report_stage 11_cts
+report_cts

@@ -1,0 +1,50 @@
+source flow/corners.tcl
+source flow/stage_report.tcl
+read_corners {slow SS fast FF}
+read_db $::env(FLOW_BUILD)/11_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL* DFFL* DHL* DLL*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# signals below M8, around the M7 bands that the floorplan reserved
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_iterations 100 -congestion_report_file $reports/12_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 12_groute_initial
+
+# electrical repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/12_congestion_design.rpt
+
+# timing repair
+# Nets that a round of repair changes are only estimated until the incremental route, which cost the first trial
+# about 80 ps of setup, so a second round follows on their routes.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 15 -setup_margin 0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/12_congestion_timing_$round.rpt
+  estimate_parasitics -global_routing
+  report_stage 12_groute_round_$round
+}
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/12_antennas.rpt
+global_connect
+
+write_db $::env(FLOW_BUILD)/12_groute.odb
+
+estimate_parasitics -global_routing
+report_stage 12_groute
