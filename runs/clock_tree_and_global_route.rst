@@ -17,19 +17,41 @@ SDC was sourced again, so the port budgets follow the tree, and setup and hold w
 Global route ended with no overflow on any layer (M3 the busiest at 41%, M7 at 6% with its reserved bands blocked)
 and 528,089 um of wire.
 
-The tree added about 7,400 cells, nearly all of them hold buffers: SDFH has a hold check on its scan input, and the
-chains are stitched flop to flop, so almost every link of the nine chains needed delay. That is the largest part of
-the growth from 47,840 to 55,712 cells, above the plan's allowance of 4,000 SRAM hold buffers and 5,000 for the tree,
-gates and scan hold.
+The tree stage and the repairs after it added about 7,900 cells, nearly all of them BUFx2 hold buffers: 3,419 in the
+lane, 2,322 in the load unit and 952 in the normalizer. Two causes show in the reports. SDFH has a hold check on its
+scan input, and the chains are stitched flop to flop, so many chain links need delay. And the load port's registers
+are clocked up to about 46 ps after the mean arrival that the port budgets count from, so their inputs need delay at
+FF. The delay cells (HB) were freed for hold repair and never chosen. This is above the plan's allowance of 4,000 SRAM
+hold buffers and 5,000 for the tree, gates and scan hold.
 
-Skew and insertion delay of ``clk``, from ``scripts/check_targets.tcl`` on the tree's database with placement
-parasitics (every flip-flop and SRAM clock pin, clock gates left out)::
+Arrival spread of ``clk`` over its 6,074 flip-flop and SRAM clock pins (clock gates left out), from
+``flow/stage_report.tcl`` and ``scripts/check_targets.tcl``:
 
-    slow: insertion delay 338.6 / 364.9 / 411.2 ps (earliest, mean, latest), skew 72.6 ps, 6074 sinks
-    fast: insertion delay 201.9 / 216.4 / 247.9 ps, skew 46.1 ps
+=================================== ================ ===============================
+database, parasitics                spread at SS     arrival at SS, min / mean / max
+=================================== ================ ===============================
+11_cts, placement estimate          72.6 ps          338.6 / 364.9 / 411.2 ps
+12_groute, global-route estimate    110.7 ps         342.5 / 376.8 / 453.3 ps
+=================================== ================ ===============================
 
-Both are within the 80 ps limit, with 7 ps to spare at SS. The clock gates are clocked about 240 ps ahead of the
-flip-flops that launch their enables (the stall copies), which the setup report shows as 264 ps of skew on the gating
-checks; those paths met after repair.
+The spread at FF was 46.1 ps after the tree. The tree was built with BUFx12 alone and balanced levels, the narrowest of
+four variants tried on this database (99 ps with BUFx4 and BUFx8 at the leaves). On global-route parasitics it is over
+the 80 ps limit, so the tree needs work before routing again: the routed clock nets are longer than the M5 estimate
+that the tree was built on.
 
-Not run yet: detailed route, antenna repair, fill, GDS and the sign-off command's timing on extracted parasitics.
+Eight max-slew misses remain after global route, the worst 500 ps against 320 ps on ``u_load/beat_data[119]/D``, on
+long wires from the load port's pins through hold buffers. A ``repair_design`` inside the repair rounds made them worse
+(WNS -261 ps, slew up to 744 ps) and was taken out.
+
+Detailed routing started from this database with 6 threads. Its first iteration took 33 minutes and left 14,898
+violations, mostly on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0    723      0    257      0    103      0     15      0      3      0      0
+    Metal Spacing       44    368      0   1016      0    169      0     72      0     11      0      9
+    Recheck             10   1993      0   1197      0    301      0    108      0     38      0      1
+    Short                0   1158     42    566     20    241     13    143      7     55      2      3
+    eolKeepOut           0   4299      0    870      0    547      0    105      0      9      0      0
+
+The second iteration stood at 11,382 after half of it. The run was not followed to its end, so there is no routed
+database, GDS, extraction or sign-off run yet.

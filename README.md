@@ -10,8 +10,9 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 Placement of commit 5a0aa18: the six SRAMs in two rows at the west with pins facing east, the lane and normalizer to
 the east, and the bands of M7 tracks kept for the chip's buses (hatched).
 
-**Status: not signed off.** The design meets its clock at SS and hold at FF after the clock tree and global route, by
-the flow's own timing with estimated parasitics. Detailed routing, the GDS and the full sign-off run are not done.
+**Status: not signed off.** After the clock tree and global route the design meets setup at SS and hold at FF by the
+flow's own timing on estimated parasitics, but its clock skew is over the limit. Detailed routing, the GDS and the
+full sign-off run are not done.
 
 ## Targets and results
 
@@ -21,7 +22,7 @@ the flow's own timing with estimated parasitics. Detailed routing, the GDS and t
 | hold at FF, 8 ps uncertainty | no negative slack | +13.1 ps after global route (SRAM inputs +15.1 ps) | global-route-1, 225a0c0 |
 | ring clock | 4.0 ns, asynchronous | ring paths met with ideal clocks after placement | placement-1, 5a0aa18 |
 | port budgets | load 400 ps, output 375 ps, ring 1.6 ns | met within the setup and hold figures above; not yet judged by the sign-off command | global-route-1, 225a0c0 |
-| core-domain skew | 80 ps | 72.6 ps at SS, 46.1 ps at FF, insertion 365 ps mean at SS, after the tree | clock-tree-1, 225a0c0 |
+| core-domain skew | 80 ps | 110.7 ps at SS on global-route parasitics (72.6 ps after the tree on placement estimates), mean insertion 377 ps: **missed** | global-route-1, 225a0c0 |
 | modes | functional and scan shift at 100 MHz | both SDCs written; `signoff --early` passes both; shift timing not yet judged | placement-1, 5a0aa18 |
 | starting utilization, aspect | 52%, at most 1.3 | 52% of a 146.1 x 189.5 um core, aspect 1.297 | placement-1, 5a0aa18 |
 | SLVT share | at most 35% of cells | 25.5% after placement | placement-1, 5a0aa18 |
@@ -52,8 +53,10 @@ Verilog, KLayout and Python 3.
 
 - Detailed routing, GDS, hand-off views and the full `signoff run`: not done. The figures after the placement come
   from the flow's own timing with estimated parasitics, not from the sign-off command.
-- Scan hold: SDFH has a hold check on its scan input, and about 7,400 hold buffers went into the chains, above the
-  plan's allowance (runs/clock_tree_and_global_route.rst).
+- Clock skew of 110.7 ps on global-route parasitics against 80 ps, eight max-slew misses on load-port wires, and about
+  7,900 hold buffers from the scan-input hold of SDFH and the late clock of the load-port registers
+  (runs/clock_tree_and_global_route.rst).
+- Detailed routing had not converged when it was last read (11,382 violations in its second iteration).
 - The cycle goal in the specification's limits is the two-lane figure (signoff/pending).
 - The normalizer is 13,770 cells against a planned 6,000, and the lane with its softmax unit about 25,300 against
   16,000; see runs/first_synthesis.rst.
