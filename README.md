@@ -40,6 +40,8 @@ The specification's limits still carry the two-lane cycle goal of 26,000, so `be
     make synth         # synthesis with the per-unit cell table
     make place         # the flow through detailed placement
     make unit          # unit benches of the lane, softmax unit and normalizer
+    make layout        # clock tree, routing, fill, GDS and hand-off views (not yet run to the end)
+    make signoff       # the layout, the own checks and the full sign-off run (not yet run)
 
 The build goes to `build/`. Runs and their records are in runs/, the specification and notes in doc/.
 
