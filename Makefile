@@ -35,8 +35,20 @@ function-ci:
 early-ci: $(FLOW_BUILD)/10_placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# full sign-off: the layout from the RTL, the own checks, then the sign-off command
+# full sign-off: the layout from the RTL, the own checks with the bad inputs that each must fail on, then the
+# sign-off command. Every check runs whatever the others gave; the target fails if any of them failed.
+# The run records its figures in runs/signoff.csv, which is committed with the run.
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative four-state four-state-negative
+
 .PHONY: signoff
 signoff: layout
-	$(MAKE) check-targets scan-shift four-state
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	mkdir -p build/checks
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) $$check > build/checks/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (log build/checks/$$check.log)"; status=1; fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) > build/checks/signoff.log 2>&1 || status=1; \
+	tail -3 build/checks/signoff.log; \
+	exit $$status

@@ -1,4 +1,4 @@
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 8
 BACKEND_OPENROAD = openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 FINAL_DIR = $(FLOW_BUILD)/final
 VIEWS_DIR ?= build/views

@@ -72,17 +72,30 @@ dict for {sram_pin siblings} $sram_clocks {
 }
 detailed_placement
 
+# balance on global-route parasitics
+# The tree is built on estimated wires. Routed, its arrivals spread over 98 ps against 73 ps estimated, so the tree
+# is balanced on a global route before any repair (flow/clock_balance.tcl), and the repairs below are judged on
+# those routes too. The global route stage routes the design again from this database.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100
+source flow/clock_balance.tcl
+balance_clock clk 22 4
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage 11_cts_tree
 
 # repair at both corners
 # The platform bars every xp cell, and with them the HB delay cells, which are freed here for hold repair.
+# The hold margin is 6 ps on top of the SDC's 8 ps of uncertainty, for the move from global-route to extracted
+# parasitics. At 15 ps, SDFH's scan input (clock to QN about 27 ps at FF, SI hold up to 12 ps) failed on nearly
+# every chain link, and 4,648 of the 8,623 hold buffers drove a scan input.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15 -setup_margin 0
+repair_timing -hold -hold_margin 6 -setup_margin 0
 
 # legalise
 detailed_placement
@@ -92,6 +105,6 @@ global_connect
 
 write_db $::env(FLOW_BUILD)/11_cts.odb
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage 11_cts
 report_cts

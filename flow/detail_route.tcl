@@ -12,8 +12,10 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+# Bounded at 40 iterations (the router's default is 64), so that a run that does not converge still ends with a
+# database, whose markers sign-off's routing check then lists.
 detailed_route -output_drc $reports/13_route_drc.rpt -output_maze $reports/13_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
 
 check_antennas -report_file $reports/13_antennas.rpt
 if {![design_is_routed]} {

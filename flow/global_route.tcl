@@ -18,6 +18,13 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/12_cong
 estimate_parasitics -global_routing
 report_stage 12_groute_initial
 
+# the clock tree stage balanced the tree on its own global route; this route differs a little from that one
+source flow/clock_balance.tcl
+balance_clock clk 22 2
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+report_stage 12_groute_balanced
+
 # electrical repair on global-route parasitics
 repair_design
 global_route -start_incremental
@@ -30,7 +37,7 @@ global_route -end_incremental -congestion_report_file $reports/12_congestion_des
 foreach round {1 2} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 15 -setup_margin 0
+  repair_timing -hold -hold_margin 6 -setup_margin 0
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/12_congestion_timing_$round.rpt

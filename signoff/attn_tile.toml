@@ -1,5 +1,7 @@
 include = "signoff/attn_tile.limits.toml"
 design = "design.json"
+# about 56,000 cells and six SRAMs, flat: every tool of the run gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/synth/attn_tile.v"
