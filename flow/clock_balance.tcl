@@ -154,4 +154,8 @@ proc balance_clock {clock margin rounds} {
     puts [format "clock balance: round %d moved %d subtrees, spread %.1f ps from %.1f" $round $moved $spread $last]
     if {!$moved || $spread >= $last} break
   }
+  # The edits were made on the database, outside the resizer, and leave nets that the estimator counts as changed;
+  # a placement estimate clears them, or the next repair stops with EST-0104.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
