@@ -64,3 +64,16 @@ $(VIEWS_DIR)/attn_tile.gds: $(FINAL_DIR)/attn_tile.gds
 views: $(VIEWS_DIR)/attn_tile_SS.lib $(VIEWS_DIR)/attn_tile_FF.lib $(VIEWS_DIR)/attn_tile.gds
 
 layout: final views
+
+# cell counts per unit and added cells by kind, for each stage database that exists
+CELL_REPORT_STAGES = 10_placed 11_cts 12_groute 13_route 14_final
+.PHONY: cell-report
+cell-report:
+	mkdir -p $(FLOW_BUILD)/reports
+	for stage in $(CELL_REPORT_STAGES); do \
+		if [ -f $(FLOW_BUILD)/$$stage.odb ]; then \
+			env CELLS_ODB=$(FLOW_BUILD)/$$stage.odb openroad -exit -no_init -no_splash -threads 1 flow/cell_report.tcl \
+				> $(FLOW_BUILD)/reports/$${stage}_cells.txt 2>&1 || exit 1; \
+			grep "placed cells\|^added\|SRAM inputs" $(FLOW_BUILD)/reports/$${stage}_cells.txt | sed "s/^/$$stage: /"; \
+		fi; \
+	done

@@ -1,0 +1,88 @@
+# Cell counts of a placed or routed database: per top-level unit, and the cells that the flow added by kind, with
+# the hold buffers on SRAM inputs counted apart. Taps and fill are left out, as in the placed-cell target.
+#   CELLS_ODB   database to read
+read_db $::env(CELLS_ODB)
+set block [ord::get_db_block]
+puts "cells of $::env(CELLS_ODB)"
+
+# kind of a cell that the flow added, from the names that the tools give
+proc added_kind {leaf} {
+  foreach {pattern kind} {
+    hold* hold clkbuf* clock delaybuf* clock clkload* clock clock_balance* clock *_clock_buffer clock
+    input* port output* port
+    rebuffer* repair split* repair wire* repair place* repair max_cap* repair max_length* repair
+  } {
+    if {[string match $pattern $leaf]} {
+      return $kind
+    }
+  }
+  return ""
+}
+
+# hierarchy of a name; the tree builder's names carry escaped slashes, which are not levels
+proc name_path {name} {
+  return [split [string map {\\/ |} $name] /]
+}
+
+proc is_hold {inst} {
+  return [string match hold* [lindex [name_path [$inst getName]] end]]
+}
+
+set cells {}
+set kinds {}
+set total 0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$master getName]] \
+      || [string match TAPCELL* [$master getName]]} {
+    incr physical
+    continue
+  }
+  if {[$master isBlock]} continue
+  set path [name_path [$inst getName]]
+  set unit [expr {[llength $path] == 1 ? "(top)" : [lindex $path 0]}]
+  dict incr cells $unit
+  incr total
+  set kind [added_kind [lindex $path end]]
+  if {$kind ne ""} {
+    dict incr kinds $kind
+  }
+}
+
+puts [format "%-28s %8s" unit cells]
+foreach unit [lsort [dict keys $cells]] {
+  puts [format "%-28s %8d" $unit [dict get $cells $unit]]
+}
+puts [format "%-28s %8d" "placed cells" $total]
+puts [format "%-28s %8d" "taps and fill" $physical]
+foreach kind {hold clock port repair} {
+  set count [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+  puts [format "added %-22s %8d" $kind $count]
+}
+
+# hold buffers on SRAM inputs: every hold buffer in a chain that ends on an SRAM input pin
+set sram_hold 0
+set sram_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set chain 0
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_hold [$driver getInst]]} break
+      incr chain
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$chain} {
+      incr sram_pins
+      incr sram_hold $chain
+    }
+  }
+}
+puts [format "hold buffers on SRAM inputs %d, on %d pins" $sram_hold $sram_pins]
