@@ -74,8 +74,8 @@ detailed_placement
 
 # balance on global-route parasitics
 # The tree is built on estimated wires. Routed, its arrivals spread over 98 ps against 73 ps estimated, so the tree
-# is balanced on a global route before any repair (flow/clock_balance.tcl), and the repairs below are judged on
-# those routes too. The global route stage routes the design again from this database.
+# is balanced on a global route before any repair (flow/clock_balance.tcl). The global route stage routes the
+# design again from this database.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100
@@ -87,6 +87,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 report_stage 11_cts_tree
+
+# The repairs here run on placement estimates: hold repair on global-route parasitics had not finished its first
+# report after 19 minutes (2,931 endpoints), since each inserted buffer is routed again. The global route stage
+# repairs on its own routes.
+estimate_parasitics -placement
 
 # repair at both corners
 # The platform bars every xp cell, and with them the HB delay cells, which are freed here for hold repair.
@@ -105,6 +110,6 @@ global_connect
 
 write_db $::env(FLOW_BUILD)/11_cts.odb
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_stage 11_cts
 report_cts
