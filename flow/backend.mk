@@ -3,7 +3,7 @@ BACKEND_OPENROAD = openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS
 FINAL_DIR = $(FLOW_BUILD)/final
 VIEWS_DIR ?= build/views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl $(FLOW_SDC)
+BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl flow/clock_balance.tcl $(FLOW_SDC)
 
 # one openroad stage after placement: script, log name, extra environment
 define backend_stage
@@ -77,3 +77,9 @@ cell-report:
 			grep "placed cells\|^added\|SRAM inputs" $(FLOW_BUILD)/reports/$${stage}_cells.txt | sed "s/^/$$stage: /"; \
 		fi; \
 	done
+
+# picture of the routed layout, from the GDS
+.PHONY: layout-picture
+layout-picture: $(FINAL_DIR)/attn_tile.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $(FINAL_DIR)/attn_tile.gds $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		$(PLATFORM_DIR)/KLayout/asap7.lyp $(FLOW_BUILD)/layout.png

@@ -104,7 +104,11 @@ proc clock_balance_round {clock root_net target margin} {
     if {$latest < $target - 12 && $mean < $target - $margin} {
       # early: a copy of the driving buffer in series
       if {[lindex $ports 0] ne "A"} continue
-      set new_name clock_balance_[incr ::clock_balance_count]
+      # a name that no earlier stage used: the global route stage balances a tree that the tree stage balanced
+      while {1} {
+        set new_name clock_balance_[incr ::clock_balance_count]
+        if {[$block findNet $new_name] eq "NULL" && [$block findInst ${new_name}_buffer] eq "NULL"} break
+      }
       set new_net [odb::dbNet_create $block $new_name]
       $new_net setSigType CLOCK
       foreach iterm [$net getITerms] {
