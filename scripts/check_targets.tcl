@@ -74,6 +74,7 @@ foreach master $root_loads {
     set tree_built 0
   }
 }
+set measured 0
 if {!$tree_built} {
   result 0 "core clock skew not measured: clk drives [llength $root_loads] pins, not a clock tree's root buffer"
 } else {
@@ -91,20 +92,29 @@ if {!$tree_built} {
       incr wired
     }
   }
+  set measured 1
   if {$wired > 0.5 * $connected} {
     set spef $::env(TARGETS_BUILD)/[$block getName]_$corner.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    puts "parasitics extracted into $spef"
+    # A failed extraction fails the skew target, and the other targets are still checked.
+    if {[catch {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+      write_spef $spef
+      read_spef $spef
+    } message]} {
+      result 0 "core clock skew not measured: the extracted parasitics could not be read ($message)"
+      set measured 0
+    } else {
+      puts "parasitics extracted into $spef"
+    }
   } else {
     # clock nets route on M4 to M7, mostly on M5, whose resistance is well below the platform's estimate
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts "parasitics estimated from placement, since the design is not routed"
   }
-
+}
+if {$tree_built && $measured} {
   set propagated [get_property [get_clocks clk] is_propagated]
   result $propagated "clk is a propagated clock"
 

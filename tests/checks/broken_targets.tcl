@@ -13,9 +13,8 @@ set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap $m7 [expr {$x - 144}] [$core yMin] [expr {$x + 144}] [$core yMax] STRIPE
 
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} break
-}
+# on a net of its own, since every net of a routed database already has its wire
+set net [odb::dbNet_create $block broken_targets_m7_wire]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
