@@ -7,10 +7,13 @@ puts "cells of $::env(CELLS_ODB)"
 
 # kind of a cell that the flow added, from the names that the tools give
 proc added_kind {leaf} {
+  if {[regexp {^hold[0-9]+$} $leaf]} {
+    return hold
+  }
   foreach {pattern kind} {
-    hold* hold clkbuf* clock delaybuf* clock clkload* clock clock_balance* clock *_clock_buffer clock
+    clkbuf* clock delaybuf* clock clkload* clock clock_balance* clock *_clock_buffer clock
     input* port output* port
-    rebuffer* repair split* repair wire* repair place* repair max_cap* repair max_length* repair
+    rebuffer* repair split* repair wire* repair max_cap* repair max_length* repair
   } {
     if {[string match $pattern $leaf]} {
       return $kind
@@ -24,8 +27,9 @@ proc name_path {name} {
   return [split [string map {\\/ |} $name] /]
 }
 
+# the resizer names its hold buffers hold<N>; registers such as hold_word are the RTL's
 proc is_hold {inst} {
-  return [string match hold* [lindex [name_path [$inst getName]] end]]
+  return [regexp {^hold[0-9]+$} [lindex [name_path [$inst getName]] end]]
 }
 
 set cells {}

@@ -97,7 +97,7 @@ estimate_parasitics -placement
 # The platform bars every xp cell, and with them the HB delay cells, which are freed here for hold repair.
 # The hold margin is 6 ps on top of the SDC's 8 ps of uncertainty, for the move from global-route to extracted
 # parasitics. At 15 ps, SDFH's scan input (clock to QN about 27 ps at FF, SI hold up to 12 ps) failed on nearly
-# every chain link, and 4,648 of the 8,623 hold buffers drove a scan input.
+# every chain link, and 5,129 of the 7,716 hold buffers drove a scan input alone.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 6 -setup_margin 0
