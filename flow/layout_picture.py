@@ -1,5 +1,6 @@
-"""Picture of the routed layout from its GDS: metal layers M2 to M9 in the platform's colours, with the SRAM
-outlines drawn from their LEF (the SRAM has no GDS of its own).
+"""Picture of the routed layout from its GDS: signal layers M2 to M7, one colour each, with the SRAM outlines drawn
+from their LEF (the SRAM has no GDS of its own). The supply straps on M8 and M9 are left out, since they would
+cover the rest.
 
     layout_picture.py GDS SRAM_LEF LAYER_PROPERTIES PNG
 """
@@ -36,7 +37,8 @@ view.show_layout(layout, False)
 view.active_cellview().cell = top
 view.load_layer_props(layer_properties)
 view.add_missing_layers()
-metals = re.compile(r"\bM[2-9] drawing\b")
+colours = {"M2": 0x2060d0, "M3": 0x20a040, "M4": 0xd03030, "M5": 0xe09020, "M6": 0x9040c0, "M7": 0x109090}
+metals = re.compile(r"\b(M[2-7]) drawing\b")
 shown = 0
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -48,13 +50,21 @@ while not iterator.at_end():
         node.dither_pattern = 0
         shown += 1
     elif metals.search(node.name or ""):
+        colour = colours[metals.search(node.name).group(1)]
         node.visible = True
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 0
         shown += 1
     else:
         node.visible = False
     iterator.next()
-if shown < 9:
+if shown < 7:
     sys.exit(f"only {shown} layers to show")
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1000, 1290)
