@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete
 cases through it. A second round of cases on the plan followed (rows S1 to S5). Every row below gives the failing case,
 its severity, what was done, and the test or run that covers it. The result column says what that test showed on the
-design as it stands, at commit bf26950 (bench) and in the placement run of commit 5a0aa18.
+design as it stands, in the first full pass of commit 8235c10 (runs/first_full_pass.rst), whose sign-off run also
+ran the bench, the gate-level simulation and the mutants.
 
 ===== ============================================ ========= ================================================ ================================== ==========
 id    failing case                                 severity  fix                                              covered by                         result
@@ -13,10 +14,10 @@ R1    a 4 x 4 head: the next pair's first value    serious   the stall freezes o
       slot comes before the normalizer has read              normalizer and output buffer are never frozen    ``backpressure``
       the accumulators, the stall froze the                  by it and wait only on a full buffer
       normalizer too, and the tile hung
-R2    a stall set in the cycle after a K read      serious   the SRAM wrapper's hold register loads after     bench run ``stalls``; assertion    pass
+R2    a stall set in the cycle after a K read      serious   the SRAM wrapper's hold register loads after     bench run ``stalls``; assertion    pass; open [4]_
       loses the word, since the macro drives                 every read, ungated by the stall, and is         in ``sram_wrap``
       unknown data without a read                            presented when the last edge had no read
-R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          pass [1]_
+R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          pass; open [1]_
       a beat when ready falls                                pin to its first register, with a skid register  ``workload``; port budgets in
                                                                                                               sign-off timing
 R4    a ring reset alone makes a start toggle      serious   level request with acknowledge, dropped on       bench runs ``core_reset`` and      pass
@@ -30,9 +31,9 @@ R6    value work first in a period makes every     serious   score work first; V
       cycles for 64 x 64                                                                                      of ``workload``
 R7    a ``LANES`` other than 2 breaks the locked   serious   ``LANES`` = 3 needs a seventh SRAM and a new     cell counts and the ``LANES``      one lane
       cycle goal and the macro count                         floorplan; any change re-locks the cycle goal    decision in runs/
-R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   46,506
+R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   52,679 [2]_
                                                              held by placed cells against 51,000
-R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   open [2]_
+R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   52,679 [2]_
       from the size estimate                                 buffers and 4,000 for SRAM hold buffers          runs/
 S1    a core reset during the start handshake      serious   pending clears when core in reset drops the      bench run ``core_reset`` (short    pass
       leaves pending stuck, or a short core reset            request; the core's reset and in-reset bit are   reset right after ``START``)
@@ -49,9 +50,14 @@ S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
 
-.. [1] The port budgets are judged only once the clock tree is built.
-.. [2] Placed counts are in the run records; routed counts wait for the first route.
-.. [3] Checked on the placed grid, 0 of 1,260 M7 shapes on a reserved track; routed wires wait for the first route.
+.. [1] The bench runs pass. In the sign-off run the port budgets are the specification's (the sdc check passes) and
+   no port path misses setup or hold, but ten load-port registers are clocked 41.65 to 49.3 ps from the mean
+   arrival, over the command's port-skew limit (open, signoff/pending).
+.. [2] Placed cells 52,679 against 51,000 (46,555 after placement, 52,379 after the tree), per unit and by kind of
+   added cell in runs/first_full_pass.rst: 4,641 hold buffers, 1,421 clock cells, 484 port buffers.
+.. [3] On the routed database of the first full pass, 0 of 3,261 M7 shapes lie on a reserved track.
+.. [4] The bench run passes. The SRAM inputs carry 111 hold buffers, one on each of 111 pins (runs/first_full_pass.rst);
+   hold at FF is met at every SRAM pin but u_sram_q1's wd_in[24], which misses by 3.1 ps (open, signoff/pending).
 
 The weight reaches the multipliers 13 cycles after the read of K word 3, and the lane asserts at most 16 in every run.
 The bench's workload run took 50,247 cycles against the 52,000 that one lane scales the goal to. The race of S2

@@ -4,3 +4,4 @@ first-synthesis-1,225a0c0,2026-12-19,synthesis,1,43740 (synthesis),,,,,,,,first_
 placement-1,5a0aa18,2026-12-20,detailed placement,1,46506 + 6037 taps,146.1 x 189.5,55,+7.5,0,-7.6 (ideal clocks),not run,not run,placement.rst
 clock-tree-1,225a0c0,2026-12-20,clock tree,1,55225,146.1 x 189.5,,+4.0,0,+9.0 (FF),,,clock_tree_and_global_route.rst
 global-route-1,225a0c0,2026-12-20,global route,1,55712,146.1 x 189.5,,+9.8,0,+13.1 (FF),0,,clock_tree_and_global_route.rst
+first-full-pass-1,8235c10,2026-12-20,sign-off (make signoff from a clean clone),1,52679 + taps and fill,145.9 x 189.3,57.2,-8.1,-13.7,-3.1 (FF),0,0 router and 0 DRC markers,first_full_pass.rst
