@@ -3,7 +3,7 @@ BACKEND_OPENROAD = openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS
 FINAL_DIR = $(FLOW_BUILD)/final
 VIEWS_DIR ?= build/views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl flow/clock_balance.tcl $(FLOW_SDC)
+BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl flow/clock_balance.tcl flow/clock_trim.tcl $(FLOW_SDC)
 
 # one openroad stage after placement: script, log name, extra environment
 define backend_stage

@@ -2,13 +2,20 @@
 #
 # The tree builder balances levels by count, so a gated branch, whose clock gate and its own tree sit one or two
 # levels deeper, arrives late or early by a whole buffer stage, and it builds the tree on estimated wires. This
-# pass reads the tree as it stands and delays narrow subtrees whose sinks all arrive early, by a copy of their
-# driving buffer in series ahead of their sinks (about 30 ps at SS). Only the highest such subtree moves in a round,
-# and the rounds stop once the spread no longer shrinks. The sinks are the register and SRAM clock pins; the
-# arrivals are the late-derated rising arrivals at the slow corner on the parasitics already set.
+# pass reads the tree as it stands and delays early sinks by one buffer stage (about 30 ps at SS) towards the
+# median arrival:
+# - a narrow subtree whose sinks all arrive early gets a buffer in series ahead of its sinks;
+# - an early sink that hangs on a net whose subtree is too wide to move whole gets a buffer of its own.
+# Only the highest subtree moves in a round, and the rounds stop once no fewer sinks lie outside the window of
+# the median +- 35 ps. The sinks are the register and SRAM clock pins; the arrivals are the late-derated rising
+# arrivals at the slow corner on the parasitics already set. Late sinks are left to flow/clock_trim.tcl.
 #
-# Late subtrees are left alone. A trial that moved them up one level, onto the net ahead of the buffer that fed
-# them, loaded the long upper nets of the tree and made every other sink later: the spread grew from 78 to 90 ps.
+# Trials that moved late subtrees up one level, onto the net ahead of the buffer that fed them, loaded the long
+# upper nets of the tree and made every other sink on them later: the spread grew from 78 to 90 ps, and with the
+# moved buffers placed beside their new feeder, the moved leaves reached 465 ps against a median of 369.
+
+set ::clock_balance_buffer BUFx12_ASAP7_75t_L
+set ::clock_balance_count 0
 
 # Inputs of the cells that pass the clock on: buffers, inverters and clock gates.
 proc clock_stage_ports {master_name} {
@@ -33,12 +40,13 @@ proc clock_sink_arrivals {clock} {
   return $arrivals
 }
 
-# Walks the tree from a net and fills ::clock_nodes: for each net, its driver stage, its parent net and the arrivals
-# of all the sinks beneath it.
+# Walks the tree from a net and fills ::clock_nodes: for each net, its parent net, the arrivals of all the sinks
+# beneath it, and its own sinks with their arrivals.
 proc clock_walk {net parent arrivals} {
   # the entry is made before the children's, so that the dictionary lists every net ahead of its subtree
   dict set ::clock_nodes [$net getName] {}
   set below {}
+  set own {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -50,9 +58,10 @@ proc clock_walk {net parent arrivals} {
       }
     } elseif {[dict exists $arrivals $iterm]} {
       lappend below [dict get $arrivals $iterm]
+      lappend own [list $iterm [dict get $arrivals $iterm]]
     }
   }
-  dict set ::clock_nodes [$net getName] [dict create net $net parent $parent arrivals $below]
+  dict set ::clock_nodes [$net getName] [dict create net $net parent $parent arrivals $below own $own]
   return $below
 }
 
@@ -61,7 +70,44 @@ proc clock_median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# One round: returns the number of subtrees moved.
+proc clock_outside {values target window} {
+  set outside 0
+  foreach value $values {
+    if {abs($value - $target) > $window} {
+      incr outside
+    }
+  }
+  return $outside
+}
+
+# A buffer in series between a net and the given loads of it, placed at the net's driver or at the single load.
+proc clock_insert_buffer {net loads} {
+  set block [ord::get_db_block]
+  # a name that no earlier stage used: the global route stage balances a tree that the tree stage balanced
+  while {1} {
+    set new_name clock_balance_[incr ::clock_balance_count]
+    if {[$block findNet $new_name] eq "NULL" && [$block findInst ${new_name}_buffer] eq "NULL"} break
+  }
+  set new_net [odb::dbNet_create $block $new_name]
+  $new_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set master [[ord::get_db] findMaster $::clock_balance_buffer]
+  set buffer [odb::dbInst_create $block $master ${new_name}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  if {[llength $loads] == 1} {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+  } else {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# One round: returns the number of moves.
 proc clock_balance_round {clock root_net target margin} {
   set ::clock_nodes {}
   set arrivals [clock_sink_arrivals $clock]
@@ -70,7 +116,6 @@ proc clock_balance_round {clock root_net target margin} {
   puts [format "clock balance: %s target %.1f ps, median %.1f ps, spread %.1f ps over %d sinks" $clock $target \
     [clock_median $all] [expr {[lindex $sorted end] - [lindex $sorted 0]}] [llength $sorted]]
 
-  set block [ord::get_db_block]
   set moved 0
   set done {}
   # highest subtrees first: a net is skipped when an ancestor moved in this round
@@ -78,7 +123,6 @@ proc clock_balance_round {clock root_net target margin} {
     set values [dict get $node arrivals]
     if {![llength $values]} continue
     set parent [dict get $node parent]
-    if {$parent eq "NULL"} continue
     set ancestor_moved 0
     set up $parent
     while {$up ne "NULL"} {
@@ -94,57 +138,50 @@ proc clock_balance_round {clock root_net target margin} {
     set latest [lindex $values end]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set net [dict get $node net]
-    set driver [[$net getFirstOutput] getInst]
+    set driver_out [$net getFirstOutput]
+    if {$parent eq "NULL" || $driver_out eq "NULL"} continue
+    set driver [$driver_out getInst]
     set ports [clock_stage_ports [[$driver getMaster] getName]]
     if {![llength $ports]} continue
 
-    # A subtree moves whole only if it is narrow and all of it is early, so that a wide one is left to its
-    # branches; one stage is about 30 ps, so the mean must be most of a stage early.
-    if {$latest - $earliest > 30} continue
-    if {$latest < $target - 12 && $mean < $target - $margin} {
-      # early: a copy of the driving buffer in series
-      if {[lindex $ports 0] ne "A"} continue
-      # a name that no earlier stage used: the global route stage balances a tree that the tree stage balanced
-      while {1} {
-        set new_name clock_balance_[incr ::clock_balance_count]
-        if {[$block findNet $new_name] eq "NULL" && [$block findInst ${new_name}_buffer] eq "NULL"} break
-      }
-      set new_net [odb::dbNet_create $block $new_name]
-      $new_net setSigType CLOCK
+    # A subtree moves whole only if it is narrow and all of it is on one side of the median, so that a wide one
+    # is left to its branches; one stage is about 30 ps, so the mean must be most of a stage away.
+    set narrow [expr {$latest - $earliest <= 30}]
+    if {$narrow && $latest < $target - 12 && $mean < $target - $margin} {
+      set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $new_net
+          lappend loads $iterm
         }
       }
-      set buffer [odb::dbInst_create $block [$driver getMaster] ${new_name}_buffer]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
-      lassign [$driver getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      puts [format "clock balance: %s (%d sinks, %.1f to %.1f ps) delayed by a copy of %s" $name \
-        [llength $values] $earliest $latest [[$driver getMaster] getName]]
+      clock_insert_buffer $net $loads
+      puts [format "clock balance: %s (%d sinks, %.1f to %.1f ps) delayed by a buffer" $name [llength $values] \
+        $earliest $latest]
       dict set done $name 1
       incr moved
+      continue
+    }
+    # early sinks of their own on a net that stays
+    foreach sink [dict get $node own] {
+      lassign $sink iterm arrival
+      if {$arrival < $target - $margin} {
+        clock_insert_buffer $net [list $iterm]
+        puts [format "clock balance: %s/%s on %s (%.1f ps) delayed by a buffer" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] $name $arrival]
+        incr moved
+      }
     }
   }
   return $moved
 }
 
-# Rounds on global-route parasitics, each followed by legalisation and an incremental global route.
 # The target is the median arrival before the first round, kept through the rounds so that they do not drift.
-proc clock_spread {clock} {
-  set sorted [lsort -real [dict values [clock_sink_arrivals $clock]]]
-  return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
-}
-
-set ::clock_balance_count 0
-proc balance_clock {clock margin rounds} {
+proc balance_clock {clock margin window rounds} {
   set root_net [[[ord::get_db_block] findBTerm $clock] getNet]
   estimate_parasitics -global_routing
-  set target [clock_median [dict values [clock_sink_arrivals $clock]]]
-  set spread [clock_spread $clock]
+  set values [dict values [clock_sink_arrivals $clock]]
+  set target [clock_median $values]
+  set outside [clock_outside $values $target $window]
   for {set round 1} {$round <= $rounds} {incr round} {
     # The router follows the edits from the start of incremental mode: a net that is created before it crashes
     # the router's callbacks in the next detailed placement.
@@ -153,10 +190,12 @@ proc balance_clock {clock margin rounds} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set last $spread
-    set spread [clock_spread $clock]
-    puts [format "clock balance: round %d moved %d subtrees, spread %.1f ps from %.1f" $round $moved $spread $last]
-    if {!$moved || $spread >= $last} break
+    set last $outside
+    set values [lsort -real [dict values [clock_sink_arrivals $clock]]]
+    set outside [clock_outside $values $target $window]
+    puts [format "clock balance: round %d made %d moves; %d sinks outside %.1f +- %.0f ps (%d before), %.1f to %.1f ps" \
+      $round $moved $outside $target $window $last [lindex $values 0] [lindex $values end]]
+    if {!$moved || $outside >= $last} break
   }
   # The edits were made on the database, outside the resizer, and leave nets that the estimator counts as changed;
   # a placement estimate clears them, or the next repair stops with EST-0104.

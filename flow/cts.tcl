@@ -80,7 +80,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100
 source flow/clock_balance.tcl
-balance_clock clk 22 4
+balance_clock clk 22 35 4
+# then late and early subtrees trimmed by the threshold voltage of their buffers (flow/clock_trim.tcl)
+source flow/clock_trim.tcl
+trim_clock clk 6 35 10 {estimate_parasitics -global_routing}
 
 # port budgets from the built tree
 set ::clock_tree_built 1

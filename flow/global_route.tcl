@@ -20,7 +20,9 @@ report_stage 12_groute_initial
 
 # the clock tree stage balanced the tree on its own global route; this route differs a little from that one
 source flow/clock_balance.tcl
-balance_clock clk 22 2
+balance_clock clk 22 35 2
+source flow/clock_trim.tcl
+trim_clock clk 6 35 10 {estimate_parasitics -global_routing}
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 report_stage 12_groute_balanced
