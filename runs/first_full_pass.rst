@@ -183,3 +183,25 @@ RTL freeze
 This run is the first full pass, and the RTL of commit c9918b8, which it was built from, is frozen: from here an
 RTL change needs a reason from a report, a review or a failing test. The outline that 52% starting utilization gave
 is a die of 150.228 x 193.590 um (29,082.6 um2) around a core of 145.908 x 189.270 um (27,616.0 um2).
+
+Next pass
+---------
+
+The clock tree work that the misses call for (commit 1a3aa8b, merged into main as 09f5551) delays single early
+sinks by a buffer of their own, and then trims narrow subtrees by their driving buffer's threshold voltage, one
+flavour a round, taking back any round that leaves more sinks outside the median +- 35 ps. A second ``make
+signoff`` from a fresh clone of 1a3aa8b ran beside this one; when this record was written it had routed, and its
+GDS, own checks and sign-off run were still to come. Its stage reports (flow/stage_report.tcl)::
+
+    11_cts_tree: clk arrival at 6074 register pins 346.9 to 408.6 ps, mean 371.1, spread 61.6
+    11_cts: setup WNS 10.8 TNS 0.0 ps at SS, hold 2.6 ps at FF, SRAM input hold 5.837608 ps, 52166 cells
+    12_groute: setup WNS 9.5 TNS 0.0 ps at SS, hold 6.0 ps at FF, SRAM input hold 6.053685 ps, 52471 cells
+    12_groute: clk arrival at 6074 register pins 346.7 to 409.4 ps, mean 371.4, spread 62.7
+    13_route: 0 router markers
+    13_route: setup WNS -11.4 TNS -31.9 ps at SS, hold -3.7 ps at FF, SRAM input hold 4.547252 ps, 52471 cells
+    13_route: clk arrival at 6074 register pins 310.2 to 377.5 ps, mean 338.9, spread 67.3
+
+Detailed routing converged in nine iterations (13,688, 2,239, 1,764, 146, 76, 61, 35, 4, 0), 101 minutes while
+sharing the machine. On extracted parasitics the clk spread is 67.3 ps against 107.1 ps in this run, within the
+80 ps target by the flow's own measure; setup and hold still miss by a few picoseconds after routing, so the
+ECO stage on the routed database remains to be written. None of these figures is from the sign-off command.

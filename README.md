@@ -75,9 +75,10 @@ Verilog, KLayout and Python 3.
   and hold by 3.1 ps on one SRAM write-data input, after detailed routing. The flow has no ECO stage on the
   routed database yet.
 - The clock tree spreads over 107.1 ps at SS against 80 ps; ten load-port registers are clocked more than 41.65 ps
-  after the mean arrival, and two flip-flop clock pins exceed the 60 ps clock slew. The next pass delays single
-  early sinks and trims subtrees by buffer threshold voltage; on a global route of the same placed database that
-  narrowed the spread from 103.6 ps to 61.6 ps, but it has not yet run through to sign-off.
+  after the mean arrival, and two flip-flop clock pins exceed the 60 ps clock slew. The flow on main since commit
+  09f5551 delays single early sinks and trims subtrees by buffer threshold voltage (flow/clock_balance.tcl,
+  flow/clock_trim.tcl); on a global route of the same placed database that narrowed the spread from 103.6 ps to
+  61.6 ps, but it has not yet run through to sign-off (runs/first_full_pass.rst, section Next pass).
 - 25 pins exceed the 320 ps slew limit at SS: u_kv's data inputs and the clock gates' test enables on the scan_en
   tree.
 - In the run, the bad-input test of the target check crashed on the routed database; it was fixed afterwards
