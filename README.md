@@ -9,8 +9,8 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 The routed tile of the first full pass (commit 8235c10): signal wires on M2 (blue), M3 (green), M4 (red), M5
 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with their pins facing east.
-The empty vertical stripes in M7 are the bands kept for the chip's buses; the supply straps on M8 and M9 are not
-drawn. Picture made by `flow/layout_picture.py` from the run's GDS.
+M7 carries 10,540 um of wire, none on the bands of tracks kept for the chip's buses; the supply straps on M8 and
+M9 are not drawn. Picture made by `flow/layout_picture.py` from the run's GDS.
 
 **Status: not signed off.** `make signoff` has run from a clean checkout of commit 8235c10 on the full-size design
 (runs/first_full_pass.rst): the layout routed with no router or DRC marker, and the sign-off command gave
