@@ -204,4 +204,24 @@ GDS, own checks and sign-off run were still to come. Its stage reports (flow/sta
 Detailed routing converged in nine iterations (13,688, 2,239, 1,764, 146, 76, 61, 35, 4, 0), 101 minutes while
 sharing the machine. On extracted parasitics the clk spread is 67.3 ps against 107.1 ps in this run, within the
 80 ps target by the flow's own measure; setup and hold still miss by a few picoseconds after routing, so the
-ECO stage on the routed database remains to be written. None of these figures is from the sign-off command.
+ECO stage on the routed database remains to be written.
+
+Its own checks then passed the target check (clk skew 67.3 ps at SS and 59.8 ps at FF), the scan shift and the
+four-state simulations; its ``check-targets-negative`` crashed as in this run, since 1a3aa8b predates the fix. Its
+sign-off run had these results when this record was written, and had not ended::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 105 pins over; worst g_lane[0].u_lane/u_left_gate/u_cell/SE 0.4219 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.011365 ns (at least 0), u_kv/kv_word[61]$_DFF_P_/QN to
+                 g_lane[0].u_lane/u_mul/product[269]$_SDFF_PP0_/D; 9 of 13143 endpoints miss, by 0.03186 ns in all
+            fail hold/func/FF: -0.002461 ns (at least 0), u_norm/capture_sign[0]$_DFF_P_/QN to
+                 u_norm/g_scale[0].product_sign$_DFF_P_/D; 2 of 13135 endpoints miss, by 0.002727 ns in all
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 64.659 ps (at most 60), u_norm/u_buffer/read_entry$_SDFFE_PP0P_/CLK; 1 of 6134 pins over
+    PASS  size, structure, design, grid, equiv, parasitics, corners, crossings, lvs, placement, bench, macros,
+          power, constrained, exceptions, sdc
+
+So with the tree work the port-skew item passes and the skew target is met by the own check, while the slew on the
+clock gates' test enables grows (105 pins): the scan_en tree needs repair after routing. This is a partial result
+of an unfinished run; the README's figures stay those of the first full pass.
