@@ -1,5 +1,7 @@
 source flow/corners.tcl
 source flow/stage_report.tcl
+source flow/clock_balance.tcl
+source flow/clock_trim.tcl
 read_corners {slow SS fast FF}
 read_db $::env(FLOW_BUILD)/13_route.odb
 set ::clock_tree_built 1
@@ -132,6 +134,114 @@ proc eco_figures {} {
   return [list $setup $hold $slew]
 }
 
+# Port registers: the first registers behind the data inputs and the last ones ahead of the outputs, as timing
+# paths find them, kept where they are sinks of the clock.
+proc eco_port_registers {clock} {
+  set sinks [clock_sink_arrivals $clock]
+  set insts {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -from [all_inputs -no_clocks] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm ne "NULL"} {
+      dict set insts [$iterm getInst] 1
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set insts [$iterm getInst] 1
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $insts] {
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $sinks $iterm]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Port budgets count from the mean clock arrival at the registers, so a port register whose slow-corner clock
+# arrival lies more than the window from that mean gets its clock path moved towards it: the lowest buffer on the
+# path that has a flavour left in that direction is swapped (faster for a late register, slower for an early one).
+# A leaf at the end of a long wire from its feeder sees a slow edge that the leaf's own flavour cannot mend, so the
+# walk goes on up to the feeder. Rounds stop when no port register lies outside the window; a round that widens the
+# spread of the port registers is taken back.
+proc eco_port_trim {clock window rounds} {
+  set ports [eco_port_registers $clock]
+  set figures [eco_port_spread $clock $ports]
+  puts [format "14_eco port trim: %d port registers of %s, worst %.1f ps from the mean, %d outside %.1f ps" \
+    [llength $ports] $clock [lindex $figures 0] [lindex $figures 1] $window]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set sinks [clock_sink_arrivals $clock]
+    set values [dict values $sinks]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set undo {}
+    set done {}
+    foreach iterm $ports {
+      set offset [expr {[dict get $sinks $iterm] - $mean}]
+      if {abs($offset) <= $window} continue
+      set step [expr {$offset > 0 ? 1 : -1}]
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        if {[dict exists $done [$inst getName]]} break
+        set master [clock_trim_master [[$inst getMaster] getName] $step]
+        if {$master ne ""} {
+          lappend undo $inst [$inst getMaster]
+          puts [format "14_eco port trim: %s %+.1f ps, %s %s to %s" [[$iterm getInst] getName] $offset \
+            [$inst getName] [[$inst getMaster] getName] [$master getName]]
+          $inst swapMaster $master
+          dict set done [$inst getName] 1
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+    if {![llength $undo]} break
+    set last $figures
+    set figures [eco_port_spread $clock $ports]
+    puts [format "14_eco port trim: round %d swapped %d buffers, worst %.1f ps, %d outside" $round \
+      [expr {[llength $undo] / 2}] [lindex $figures 0] [lindex $figures 1]]
+    if {[lindex $figures 0] > [lindex $last 0]} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      set figures $last
+      puts "14_eco port trim: round $round taken back"
+      break
+    }
+    incr swaps [expr {[llength $undo] / 2}]
+    if {![lindex $figures 1]} break
+  }
+  return $swaps
+}
+
+# the largest distance of a port register's clock arrival from the mean over the clock's sinks, and the count
+# outside the window
+proc eco_port_spread {clock ports} {
+  set sinks [clock_sink_arrivals $clock]
+  set values [dict values $sinks]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0
+  set outside 0
+  foreach iterm $ports {
+    set offset [expr {abs([dict get $sinks $iterm] - $mean)}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $::eco_port_window} {
+      incr outside
+    }
+  }
+  return [list $worst $outside]
+}
+
 # Repair on the extracted parasitics of the routed tile, at SS and FF together, by threshold voltage alone. Repairs
 # that add buffers were tried with incremental routing in the closure pass, and the router stopped twice, 35
 # minutes in, on two scan pins next to new buffers that it found without access (DRT-1231).
@@ -141,14 +251,19 @@ report_stage 14_eco_before
 lassign [eco_figures] setup hold slew_violations
 puts [format "14_eco before: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slew_violations]
 
+# The limit is 5% of the 833 ps period (41.65 ps); the window leaves 6 ps for the hold and setup swaps that
+# follow and for the difference between this session's two corners and sign-off's one.
+set ::eco_port_window 35
+set port_swaps [eco_port_trim clk $::eco_port_window 4]
+
 unset_case_analysis [get_ports scan_en]
 set slew_swaps [eco_swap_slew $reports/14_eco_slew.rpt]
 set_case_analysis 0 [get_ports scan_en]
 set setup_swaps [eco_swap_paths max 3 10 4]
 set hold_swaps [eco_swap_paths min 3 30 10]
 lassign [eco_figures] setup hold slew_violations
-puts [format "14_eco: %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
-  $slew_swaps $setup_swaps $hold_swaps $setup $hold $slew_violations]
+puts [format "14_eco: %d port clock, %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
+  $port_swaps $slew_swaps $setup_swaps $hold_swaps $setup $hold $slew_violations]
 
 write_db $::env(FLOW_BUILD)/14_eco.odb
 file copy -force $::env(FLOW_BUILD)/13_route.spef $::env(FLOW_BUILD)/14_eco.spef
