@@ -257,7 +257,13 @@ set ::eco_port_window 35
 set port_swaps [eco_port_trim clk $::eco_port_window 4]
 
 unset_case_analysis [get_ports scan_en]
-set slew_swaps [eco_swap_slew $reports/14_eco_slew.rpt]
+# a driver can move twice, RVT to SLVT, when one step leaves the pin over the limit
+set slew_swaps 0
+foreach pass {1 2} {
+  set swapped [eco_swap_slew $reports/14_eco_slew_$pass.rpt]
+  incr slew_swaps $swapped
+  if {!$swapped} break
+}
 set_case_analysis 0 [get_ports scan_en]
 set setup_swaps [eco_swap_paths max 3 10 4]
 set hold_swaps [eco_swap_paths min 3 30 10]

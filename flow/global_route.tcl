@@ -53,6 +53,35 @@ foreach round {1 2} {
   report_stage 12_groute_round_$round
 }
 
+# electrical repair again
+# The incremental routes of the timing rounds detour some nets: in closure-pass-1 and closure-pass-3, SRAM read
+# data nets at the west edge, driven by INVx1 and OAI21x1 cells, went from within the limit before the rounds to
+# 524 ps of slew at SS after them, and routed on at 493 ps. Slew and capacitance are therefore repaired on the
+# final routes, and each repair is routed and read again, for at most two rounds; a hold repair then mends what the
+# new buffers moved.
+foreach round {1 2} {
+  unset_case_analysis [get_ports scan_en]
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  puts "12_groute electrical round $round: $slew_violations slew and $cap_violations capacitance violations"
+  if {!$slew_violations && !$cap_violations} {
+    set_case_analysis 0 [get_ports scan_en]
+    break
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/12_congestion_electrical_$round.rpt
+  estimate_parasitics -global_routing
+}
+repair_timing -hold -hold_margin 6 -setup_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/12_congestion_final.rpt
+estimate_parasitics -global_routing
+report_stage 12_groute_electrical
+
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
