@@ -28,59 +28,40 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 report_stage 12_groute_balanced
 
-# electrical repair on global-route parasitics
+# electrical and timing repair, in rounds on the routes of the round before
 # Routed wires come out longer than their guides, so slew and capacitance are repaired with margin. The scan enable
-# is freed here too, since the resizer leaves constant nets alone.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/12_congestion_design.rpt
-
-# timing repair
-# Nets that a round of repair changes are only estimated until the incremental route, which cost the first trial
-# about 80 ps of setup, so a second round follows on their routes. Setup is repaired to 20 ps: the worst endpoints
-# of the first two full passes lost 18.2 and 20.9 ps between this stage and extraction.
-foreach round {1 2} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 6 -setup_margin 10
+# is freed for that, since the resizer leaves constant nets alone. Each round's incremental routes detour some nets:
+# in closure-pass-1 and closure-pass-3, SRAM read data nets in the strip west of the SRAMs, driven by INVx1 and
+# OAI21x1 cells, went from within the limit to 524 ps of slew at SS after the first round, and routed on at 493 ps.
+# So every round repairs slew and capacitance first, and a third round repairs what the second round's routes did.
+# Nets that a round changes are only estimated until the incremental route, which cost the first trial about 80 ps
+# of setup, so each repair is routed before the next one reads it. A repair of slew alone after the last timing
+# round (a trial of commit 6f1118a) left 2 of 13 violations and new ones, and its hold repair, with no setup repair
+# after it, cost 54 ps of setup on the load ports. Setup is repaired to 20 ps: the worst endpoints of the first two
+# full passes lost 18.2 and 20.9 ps between this stage and extraction.
+proc route_incremental {report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/12_congestion_timing_$round.rpt
+  global_route -end_incremental -congestion_report_file $report
   estimate_parasitics -global_routing
-  report_stage 12_groute_round_$round
 }
 
-# electrical repair again
-# The incremental routes of the timing rounds detour some nets: in closure-pass-1 and closure-pass-3, SRAM read
-# data nets at the west edge, driven by INVx1 and OAI21x1 cells, went from within the limit before the rounds to
-# 524 ps of slew at SS after them, and routed on at 493 ps. Slew and capacitance are therefore repaired on the
-# final routes, and each repair is routed and read again, for at most two rounds; a hold repair then mends what the
-# new buffers moved.
-foreach round {1 2} {
+foreach round {1 2 3} {
   unset_case_analysis [get_ports scan_en]
-  set slew_violations [sta::max_slew_violation_count]
-  set cap_violations [sta::max_capacitance_violation_count]
-  puts "12_groute electrical round $round: $slew_violations slew and $cap_violations capacitance violations"
-  if {!$slew_violations && !$cap_violations} {
-    set_case_analysis 0 [get_ports scan_en]
-    break
-  }
+  puts "12_groute round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violations before repair"
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/12_congestion_electrical_$round.rpt
-  estimate_parasitics -global_routing
+  route_incremental $::env(FLOW_BUILD)/reports/12_congestion_design_$round.rpt
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -hold -hold_margin 6 -setup_margin 10
+  route_incremental $::env(FLOW_BUILD)/reports/12_congestion_timing_$round.rpt
+  report_stage 12_groute_round_$round
 }
-repair_timing -hold -hold_margin 6 -setup_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/12_congestion_final.rpt
-estimate_parasitics -global_routing
-report_stage 12_groute_electrical
+unset_case_analysis [get_ports scan_en]
+puts "12_groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
+  violations after the rounds"
+set_case_analysis 0 [get_ports scan_en]
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
