@@ -58,6 +58,12 @@ foreach round {1 2 3} {
   route_incremental $::env(FLOW_BUILD)/reports/12_congestion_timing_$round.rpt
   report_stage 12_groute_round_$round
 }
+# The last round's hold repair has no setup repair after it, and it chooses its buffers on estimated nets: in the
+# global route trial of ede3b99 a hold buffer on a load port input (ld_data[184]) drove 28.5 fF once routed, at
+# 237 ps of slew, and the stage ended at -18.3 ps. Setup is repaired once more on the final routes.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+route_incremental $::env(FLOW_BUILD)/reports/12_congestion_setup.rpt
+report_stage 12_groute_setup
 unset_case_analysis [get_ports scan_en]
 puts "12_groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
   violations after the rounds"
