@@ -51,8 +51,10 @@ proc eco_path_cells {pins other} {
   return $cells
 }
 
-proc eco_swap_paths {delay margin guard passes} {
-  set scene [expr {$delay eq "max" ? "slow" : "fast"}]
+proc eco_swap_paths {delay margin guard passes {scene ""}} {
+  if {$scene eq ""} {
+    set scene [expr {$delay eq "max" ? "slow" : "fast"}]
+  }
   set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
   set step [expr {$delay eq "max" ? 1 : -1}]
   set swaps 0
@@ -128,6 +130,7 @@ proc eco_swap_slew {report} {
 proc eco_figures {} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
   set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+  puts [format "14_eco: hold %.1f ps at SS" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
   unset_case_analysis [get_ports scan_en]
   set slew [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_en]
@@ -267,6 +270,10 @@ foreach pass {1 2} {
 set_case_analysis 0 [get_ports scan_en]
 set setup_swaps [eco_swap_paths max 3 10 4]
 set hold_swaps [eco_swap_paths min 3 30 10]
+# Hold at SS: the port inputs' external delays count from the mean clock arrival, which this two-corner session
+# and sign-off's one-corner sessions place a few picoseconds apart. In closure-pass-5 sign-off found scan_in[3] to
+# its chain's first SI 1.1 ps short at SS, where this session read +2.4 ps; hold at SS is therefore kept to 8 ps.
+incr hold_swaps [eco_swap_paths min 8 30 10 slow]
 lassign [eco_figures] setup hold slew_violations
 puts [format "14_eco: %d port clock, %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
   $port_swaps $slew_swaps $setup_swaps $hold_swaps $setup $hold $slew_violations]
