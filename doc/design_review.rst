@@ -31,7 +31,7 @@ R6    value work first in a period makes every     serious   score work first; V
       cycles for 64 x 64                                                                                      of ``workload``
 R7    a ``LANES`` other than 2 breaks the locked   serious   ``LANES`` = 3 needs a seventh SRAM and a new     cell counts and the ``LANES``      one lane
       cycle goal and the macro count                         floorplan; any change re-locks the cycle goal    decision in runs/
-R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   52,921 [2]_
+R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   52,991 [2]_
                                                              held by placed cells against 51,000
 R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   52,921 [2]_
       from the size estimate                                 buffers and 4,000 for SRAM hold buffers          runs/
@@ -51,15 +51,15 @@ S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
 
-.. [1] The bench runs pass. In the sign-off run of the closure pass the port budgets are the specification's (the sdc
-   check passes) and no port path misses setup or hold, but four load port registers are clocked up to 43.1 ps from
-   the mean arrival, over the command's port-skew limit of 41.65 ps (open, signoff/pending).
-.. [2] Placed cells 52,921 against 51,000 in the closure pass (46,796 after placement, 52,518 after the tree), per
-   unit and by kind of added cell in runs/closure_pass.rst: 4,597 hold buffers, 1,399 clock cells, 484 port buffers,
-   328 scan enable buffers. The first full pass had 52,679.
+.. [1] The bench runs pass. In the sign-off run of closure-pass-5 the port budgets are the specification's (the sdc
+   check passes) and the port registers lie within 30.9 ps of the mean clock arrival (limit 41.65 ps), but one port
+   path misses hold at SS by 1.1 ps (``scan_in[3]`` to its chain's first scan input; runs/closure_pass_3.rst).
+.. [2] Placed cells 52,991 against 51,000 in closure-pass-5 (46,796 after placement, 52,518 after the tree), per
+   unit and by kind of added cell in runs/closure_pass_3.rst: 4,630 hold buffers, 1,399 clock cells, 484 port
+   buffers, 328 scan enable buffers. The first full pass had 52,679.
 .. [3] On the routed database of the first full pass, 0 of 3,261 M7 shapes lie on a reserved track.
-.. [4] The bench run passes. In the closure pass the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
-   the sign-off command's hold at FF is met everywhere (+2.5 ps, runs/closure_pass.rst).
+.. [4] The bench run passes. In closure-pass-5 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
+   the sign-off command's hold at FF is met everywhere (+2.2 ps, runs/closure_pass_3.rst).
 .. [5] ``make sync-random`` passes four seeds of 120 heads each on the frozen RTL, and the ``status`` run passes
    with its 40 heads. ``make sync-random-negative`` runs the same sequence on a copy of the ring node in which pending
    stops counting as busy once the acknowledge is seen, and the acknowledge itself does not count. Three ring cycles

@@ -8,3 +8,8 @@ first-full-pass-1,8235c10,2026-12-20,sign-off (make signoff from a clean clone),
 base,1d530fa,2026-12-20,detailed route (repeat of the second pass),1,52471 + taps,145.9 x 189.3,,-13.0,-29.5,-3.9 (FF),0,0 router markers,closure_pass.rst
 closure-pass-1,c8e37c3,2026-12-20,detailed route; ECO stage stopped (DRT-1231),1,52946 + taps,145.9 x 189.3,,-1.6,-2.8,-6.8 (FF),0,0 router markers,closure_pass.rst
 closure-pass-2,648bae8,2026-12-20,sign-off (make signoff from a clean clone; SIGNOFF OPEN),1,52921 + taps and fill,145.9 x 189.3,,+3.5,0,+2.5 (FF),0,0 router and 0 DRC markers,closure_pass.rst
+trim-trial,7f9e9bd,2026-12-20,sign-off (ECO stage again on closure-pass-2's routed database; SIGNOFF PASS with the empty pending list; not a clean run),1,52921 + taps and fill,145.9 x 189.3,,+3.5,0,+2.5 (FF),0,0 router and 0 DRC markers,closure_pass_3.rst
+closure-pass-3,7f9e9bd,2026-12-20,detailed route (stopped; 13 slew violations from the global route stage),1,52946 + taps,145.9 x 189.3,,+20.2 (global route),0,+3.1 (FF; global route),0,,closure_pass_3.rst
+closure-pass-4,6f1118a,2026-12-20,global route (stopped at -33.8 ps),1,52968 + taps,145.9 x 189.3,,-33.8 (global route),-280.2,+6.0 (FF; global route),0,,closure_pass_3.rst
+grt-trial,ede3b99,2026-12-20,global route stage alone on closure-pass-4's tree database,1,52973 + taps,145.9 x 189.3,,-18.3 (global route),-18.3,+6.0 (FF; global route),0,,closure_pass_3.rst
+closure-pass-5,164528a,2026-12-20,sign-off (make signoff from a clean clone of ede3b99 restarted at the global route stage on 164528a; SIGNOFF FAIL on hold at SS by 1.1 ps),1,52991 + taps and fill,145.9 x 189.3,57.2,+5.3,0,+2.2 (FF); -1.1 (SS),0,0 router and 0 DRC markers,closure_pass_3.rst

@@ -7,46 +7,48 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of the closure pass (run closure-pass-2, layout of commit 648bae8): signal wires on M2 (blue), M3
-(green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with their
-pins facing east. No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps on M8 and M9
-are not drawn. Picture made by `make layout-picture` (`flow/layout_picture.py`) from the run's GDS.
+The routed tile of run closure-pass-5 (layout of commit 164528a): signal wires on M2 (blue), M3 (green), M4 (red), M5
+(orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with their pins facing east.
+No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps on M8 and M9 are not drawn.
+Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the run's GDS.
 
-**Status: not signed off.** `make signoff` of the closure pass (runs/closure_pass.rst) routed the full-size tile with
-no router or DRC marker, and every own check passed with its bad input. The sign-off command gave **SIGNOFF OPEN**:
-27 groups passed and one is open, clocks, on one item: the port skew of four load port registers, 43.1 ps from the
-mean clock arrival against the command's 41.65 ps (signoff/pending). Setup, hold, clock and signal slew, the cycle
-goal and the skew target are met. The RTL is frozen at commit c9918b8 (see below).
+**Status: not signed off.** `make signoff` of run closure-pass-5 (commit 164528a, runs/closure_pass_3.rst) routed
+the full-size tile with no router or DRC marker, and every own check passed with its bad input. The sign-off command
+gave **SIGNOFF FAIL**: 27 groups passed and one failed, slack, on one endpoint: hold at SS from `scan_in[3]` to its
+chain's first scan input, -1.1 ps (the same path in both modes). Setup, hold at FF, port skew, clock and signal
+slew, the cycle goal and the skew target are met. Commit cee952b makes the ECO stage keep hold at SS as well; its
+run is not recorded here. The RTL is frozen at commit c9918b8 (see below).
 
 ## Targets and results
 
-Figures from the closure pass (closure-pass-2): the layout of commit 648bae8 from a fresh clone, and the sign-off
-command's run on it with the pending list of commit b34c306, unless the row names another source. Timing through the
-SRAMs, power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
+Figures from run closure-pass-5 (runs/closure_pass_3.rst): `make signoff` of commit 164528a from a fresh clone, and
+the sign-off command's run inside it, unless the row names another source. Timing through the SRAMs, power and IR
+drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +3.5 ps (sign-off); +0.8 ps after routing, +3.5 ps after the ECO stage's threshold voltage swaps | closure-pass-2 |
-| hold at FF, 8 ps uncertainty | no negative slack | +2.5 ps (sign-off) | closure-pass-2 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | closure-pass-2 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); **4 of 414 port registers** more than 41.65 ps from the mean clock arrival, worst 43.1 ps (u_load/beat_row[5]) | closure-pass-2 |
-| core-domain skew | 80 ps | 70.4 ps at SS, 61.3 ps at FF (own check on extracted parasitics) | closure-pass-2 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | both met (clocks and electrical checks) | closure-pass-2 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | closure-pass-2 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | closure-pass-2 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,396 M7 shapes) | closure-pass-2 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at SS (estimates) | closure-pass-2 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes | closure-pass-2 |
-| size | about 51,000 placed cells | 52,921 placed cells (46,796 after placement; 4,597 hold buffers, 1,399 clock cells, 484 port buffers, 328 scan enable buffers, 702 repair buffers), 45,351 from synthesis | closure-pass-2 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | closure-pass-2 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | closure-pass-2 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.3 ps (sign-off); +20.0 ps at global route, -5.4 ps after routing, +5.3 ps after the ECO stage's threshold voltage swaps | closure-pass-5 |
+| hold at FF, 8 ps uncertainty | no negative slack | +2.2 ps at FF; **-1.1 ps at SS** on scan_in[3] to its chain's first SI (sign-off) | closure-pass-5 |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | closure-pass-5 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 30.9 ps of the mean clock arrival (the command's limit 41.65 ps) | closure-pass-5 |
+| core-domain skew | 80 ps | 62.2 ps at SS, 56.8 ps at FF (own check on extracted parasitics); 52.0 ps by the command | closure-pass-5 |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | both met (clocks and electrical checks); clock pins at most 43.0 ps | closure-pass-5 |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | closure-pass-5 |
+| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | closure-pass-5 |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,522 M7 shapes) | closure-pass-5 |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at SS (estimates) | closure-pass-5 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes | closure-pass-5 |
+| size | about 51,000 placed cells | 52,991 placed cells (46,796 after placement; 4,630 hold buffers, 1,399 clock cells, 484 port buffers, 328 scan enable buffers, 739 repair buffers), 45,351 from synthesis | closure-pass-5 |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | closure-pass-5 |
+| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | closure-pass-5 |
 
 ## Release 1.0
 
 Release 1.0 is the closure pass: the layout of commit 648bae8 from a fresh clone, recorded at commit 733d93e.
 `signoff run signoff/attn_tile.toml --release` on that build gave **SIGNOFF FAIL** (28 groups passed; failed: clocks,
-on the port skew item above), so release 1.0 is handed over as **not signed off**, with that item open in
-signoff/pending. The verdict and the run's lines are in runs/closure_pass.rst.
+on the port skew of four load port registers, 43.1 ps from the mean clock arrival against 41.65 ps), so release 1.0
+was handed over as **not signed off**. The verdict and the run's lines are in runs/closure_pass.rst. The ECO stage's
+port register trim closed that item from commit 7f9e9bd on (runs/closure_pass_3.rst).
 
 ## RTL freeze
 
@@ -69,8 +71,8 @@ report, a review or a failing test. At 52% starting utilization the outline is a
                        # the bench's checks of where requests meet, each run with its expected outcome turned
                        # around (+break=NAME), must fail
     make route         # clock tree, global and detailed routing (build/flow/13_route.odb)
-    make eco           # setup, hold and slew repair on the routed tile's extracted parasitics, by threshold
-                       # voltage swaps that need no routing
+    make eco           # on the routed tile's extracted parasitics, by threshold voltage swaps that need no
+                       # routing: the clock of port registers far from the mean arrival, slew, setup and hold
     make layout        # the above, fill, GDS and the hand-off views in build/views: GDS, LEF, Liberty and SPEF
                        # at SS and FF, netlist, SDC of each mode, scan chains and the reference model
     make check-lef check-liberty
@@ -100,17 +102,25 @@ Verilog, KLayout and Python 3.
 
 ## Open items
 
-- Port skew: four load port registers are clocked up to 43.1 ps from the mean clock arrival at SS, 1.4 ps over the
-  command's limit. The first full pass missed by 7.6 ps on ten such registers, and the second pass met it.
-- Global route still predicts routed setup about 20 ps too well on the longest nets of the multiplier array and the
-  accumulator's read mux (runs/closure_pass.rst, Setup between global route and extraction); the 20 ps margin at
-  global route and the ECO stage cover it, but the cause is not fixed in the flow.
+- Global route still predicts routed setup 20 to 30 ps too well on a few long nets of the multiplier array and the
+  normalizer (closure-pass-5: +20.0 ps at global route, -5.4 ps after routing). The cause is in the parasitic
+  model: the extractor, the sign-off command's too, makes a long straight run on one layer one resistor with its
+  capacitance at the far end, where the estimate spreads it along the wire, so such runs read up to twice their
+  estimated wire delay; the router follows the guides within a few per cent (runs/closure_pass_3.rst). A uniform
+  resistance factor in the estimate was tried and rejected. The 20 ps margin at global route and the ECO stage
+  cover the difference; the estimate itself is not fixed.
+- The 14 um strip between the west edge and the first SRAM column holds the load ports' input and hold buffers and
+  part of the K/V broadcast's SRAM read logic. Incremental global routes detour nets there to four or five times
+  their length, which made slew misses of up to 524 ps in two runs; the global route stage now repairs slew in each
+  of three rounds. The crowding itself, a floorplan matter, is not changed.
 - The ECO stage repairs by threshold voltage alone. Buffer repair with incremental routing stopped twice on two scan
   pins that the router found without access (DRT-1231).
-- The flow's own hold report keeps two ring port registers at -3.4 ps at FF, which the sign-off command, timing one
-  corner at a time, does not find.
-- 2,865 of the 4,597 hold buffers sit on scan links; restitching the chains after the tree would cut most of them.
-- Two stages that should repeat exactly did not: closure-pass-1 and closure-pass-2 agree through the tree stage and
-  differ from the global route stage on (52,946 against 52,921 cells).
-- The normalizer is 13,992 cells and the lane with its softmax unit 27,393, against a planned 6,000 and 16,000;
+- The flow's own hold report keeps ring port registers at -3.9 ps at FF (closure-pass-5), which the sign-off
+  command, timing one corner at a time, does not find.
+- 2,884 of the 4,630 hold buffers sit on scan links; restitching the chains after the tree would cut most of them.
+- The global route stage does not repeat exactly at 8 threads: runs of the same scripts on equal tree databases
+  part at its first global route (closure-pass-1 and closure-pass-2: 52,946 and 52,921 cells; the global route
+  trial of ede3b99 and closure-pass-5: -93.3 and -166.2 ps after the first round).
+- The normalizer is 13,997 cells and the lane with its softmax unit 27,393, against a planned 6,000 and 16,000;
   see runs/first_synthesis.rst and runs/closure_pass.rst.
+- closure-pass-5 was not run with `signoff --release`; release 1.0 (section Release 1.0) stays the recorded release.
