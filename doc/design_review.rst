@@ -17,7 +17,7 @@ R1    a 4 x 4 head: the next pair's first value    serious   the stall freezes o
 R2    a stall set in the cycle after a K read      serious   the SRAM wrapper's hold register loads after     bench run ``stalls``; assertion    pass [4]_     
       loses the word, since the macro drives                 every read, ungated by the stall, and is         in ``sram_wrap``
       unknown data without a read                            presented when the last edge had no read
-R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          pass; open [1]_
+R3    a registered ``out_ready`` loses or repeats  serious   one level of enable logic from the handshake     bench runs ``random`` and          pass [1]_      
       a beat when ready falls                                pin to its first register, with a skid register  ``workload``; port budgets in
                                                                                                               sign-off timing
 R4    a ring reset alone makes a start toggle      serious   level request with acknowledge, dropped on       bench runs ``core_reset`` and      pass
@@ -51,14 +51,14 @@ S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
 
-.. [1] The bench runs pass. In the sign-off run of closure-pass-5 the port budgets are the specification's (the sdc
-   check passes) and the port registers lie within 30.9 ps of the mean clock arrival (limit 41.65 ps), but one port
-   path misses hold at SS by 1.1 ps (``scan_in[3]`` to its chain's first scan input; runs/closure_pass_3.rst).
-.. [2] Placed cells 52,991 against 51,000 in closure-pass-5 (46,796 after placement, 52,518 after the tree), per
+.. [1] The bench runs pass. In the sign-off run of closure-pass-6 the port budgets are the specification's (the sdc
+   check passes), no port path misses setup or hold, and the port registers lie within 30.9 ps of the mean clock
+   arrival (limit 41.65 ps; runs/closure_pass_3.rst).
+.. [2] Placed cells 52,991 against 51,000 in closure-pass-6 (46,796 after placement, 52,518 after the tree), per
    unit and by kind of added cell in runs/closure_pass_3.rst: 4,630 hold buffers, 1,399 clock cells, 484 port
    buffers, 328 scan enable buffers. The first full pass had 52,679.
 .. [3] On the routed database of the first full pass, 0 of 3,261 M7 shapes lie on a reserved track.
-.. [4] The bench run passes. In closure-pass-5 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
+.. [4] The bench run passes. In closure-pass-6 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
    the sign-off command's hold at FF is met everywhere (+2.2 ps, runs/closure_pass_3.rst).
 .. [5] ``make sync-random`` passes four seeds of 120 heads each on the frozen RTL, and the ``status`` run passes
    with its 40 heads. ``make sync-random-negative`` runs the same sequence on a copy of the ring node in which pending

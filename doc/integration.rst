@@ -67,7 +67,7 @@ arc of a view differs from the flat timing without derates by more than its tole
 and 5 ps on clock to output. The output arcs are tables over the external load that leave out the load of the port's
 own net inside the tile, which makes them up to 3.9 ps early.
 
-The figures of run closure-pass-5 (layout of commit 164528a) cover 312 inputs
+The figures of run closure-pass-6 (layout of commit cee952b) cover 312 inputs
 with setup arcs, 310 with hold arcs and 173 outputs, each at a rising and a falling transition. The difference
 columns give the largest distance between a view and the flat timing without derates, the optimism columns the
 largest amount by which a view is easier than the flat timing with the SDC's derates, and the last column how far
@@ -160,7 +160,7 @@ VDD    7.560, 32.136, 56.712, 81.288, 105.864, 130.440
 
 The static drop inside the tile is held to 3% of the supply on each rail at the workload's power, counting 3 mW for each
 SRAM. The chip's own grid adds its drop above the tile's M9 pins, so the chip's budget for a tile is the tile's 3% plus
-the share that the chip keeps for itself. In closure-pass-5 the tile drew 58.0 mW over the workload at SS, and its
+the share that the chip keeps for itself. In closure-pass-6 the tile drew 58.0 mW over the workload at SS, and its
 own drop was 1.22% on VDD and 0.97% on VSS with the supply held ideal at its M9 pins, about two fifths of the 3% (both
 estimates, resting on the SRAMs' stated 3 mW).
 

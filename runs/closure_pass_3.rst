@@ -16,6 +16,9 @@ closure-pass-4    ``make signoff`` from a clone of 6f1118a; stopped after its gl
 grt-trial         the global route stage of ede3b99 run alone on closure-pass-4's tree database
 closure-pass-5    ``make signoff`` from a clone of ede3b99, stopped at the start of its global route stage, fast-
                   forwarded to 164528a (which changes only ``flow/global_route.tcl``) and run again from there
+closure-pass-6    the clone of closure-pass-5 fast-forwarded to cee952b (which changes only ``flow/eco.tcl``) and
+                  ``make signoff`` run again, which started at the ECO stage; every stage of its build was made by the
+                  scripts of cee952b
 ================= ===================================================================================================
 
 Port skew
@@ -274,4 +277,39 @@ its chain's first flip-flop. The ECO stage repaired hold at FF only, and its two
 the two sessions place a few picoseconds apart (the same cause as the ring port hold that the flow reports and
 sign-off does not). Commit cee952b makes the ECO stage swap hold paths at SS as well, to 8 ps: on this run's routed
 database, hold at SS went from +2.4 to +9.1 ps in the stage's session by two more swaps, with setup at +5.3 ps and
-hold at FF as before. Its run is not recorded in this file.
+hold at FF as before. Its run is closure-pass-6.
+
+A dry run (``make -n signoff``) in the clone before closure-pass-6 ran the sign-off command for real, since the
+recipe's line holds ``$(MAKE)``: on the unchanged closure-pass-5 build it gave the same verdict and the same figures
+(SIGNOFF FAIL, 27 passed, hold -0.00112 ns at SS).
+
+Closure-pass-6
+--------------
+
+``make signoff`` in the clone of closure-pass-5 at cee952b. Make found the stages up to detailed routing up to date
+and ran the ECO stage, fill, GDS, views, the own checks and the sign-off command. The ECO stage, on the same routed
+database, repeated the trial above to the last figure::
+
+    14_eco: hold 2.4 ps at SS
+    14_eco before: setup -5.4 ps, hold -7.0 ps, 0 slew violations
+    14_eco port trim: round 1 swapped 1 buffers, worst 29.1 ps, 0 outside
+    14_eco: hold 9.1 ps at SS
+    14_eco: 1 port clock, 0 slew, 6 setup and 33 hold swaps; setup 5.3 ps, hold -3.9 ps, 0 slew violations
+
+All 15 own checks passed with the figures of closure-pass-5 (skew 62.2 ps at SS and 56.8 ps at FF).
+
+Sign-off (``signoff run signoff/attn_tile.toml -j 8 --record``, the pending list empty)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: bench_cycles=50247 synth_cells=45351 die_area_um2=29083 core_area_um2=27616 cell_area_um2=7185.9
+    wire_length_um=4.3027e+05 power_mw=58.02 period_ns=0.833 setup_slack_ns=0.005292 hold_slack_ns=0.002169
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 28 groups: lock, size, structure, design, equiv, parasitics, electrical, slack, placement, corners, grid, lvs,
+crossings, coverage, bench, routing, clocks, exceptions, constrained, macros, sdc, power, gatesim, ir, rtl, drc,
+mutants and goals. From the report: setup +5.3 ps at SS, hold +2.2 ps at FF and +9.1 ps at SS, port skew 30.9 ps,
+clock skew 52.0 ps, clock pin slew at most 43.0 ps, static IR drop 1.22% on VDD and 0.97% on VSS, power 58.0 mW
+(timing through the SRAMs, power and IR drop are estimates), 0 router and 0 DRC markers (the deck on 64 of the 320
+windows; 28,633 markers in 15 rules that stock blocks break too, not judged). Its figures are in runs/signoff.csv.

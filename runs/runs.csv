@@ -13,3 +13,4 @@ closure-pass-3,7f9e9bd,2026-12-20,detailed route (stopped; 13 slew violations fr
 closure-pass-4,6f1118a,2026-12-20,global route (stopped at -33.8 ps),1,52968 + taps,145.9 x 189.3,,-33.8 (global route),-280.2,+6.0 (FF; global route),0,,closure_pass_3.rst
 grt-trial,ede3b99,2026-12-20,global route stage alone on closure-pass-4's tree database,1,52973 + taps,145.9 x 189.3,,-18.3 (global route),-18.3,+6.0 (FF; global route),0,,closure_pass_3.rst
 closure-pass-5,164528a,2026-12-20,sign-off (make signoff from a clean clone of ede3b99 restarted at the global route stage on 164528a; SIGNOFF FAIL on hold at SS by 1.1 ps),1,52991 + taps and fill,145.9 x 189.3,57.2,+5.3,0,+2.2 (FF); -1.1 (SS),0,0 router and 0 DRC markers,closure_pass_3.rst
+closure-pass-6,cee952b,2026-12-20,sign-off (make signoff in the clone of closure-pass-5 at cee952b from the ECO stage; SIGNOFF PASS),1,52991 + taps and fill,145.9 x 189.3,57.2,+5.3,0,+2.2 (FF); +9.1 (SS),0,0 router and 0 DRC markers,closure_pass_3.rst

@@ -5,7 +5,7 @@ attn_tile,core_area_um2,27616
 attn_tile,die_area_um2,29082.6
 attn_tile,excepted_endpoints,96
 attn_tile,exceptions,22
-attn_tile,hold_slack_ns,-0.00112
+attn_tile,hold_slack_ns,0.002169
 attn_tile,max_delays_ns,19.433
 attn_tile,period_ns,0.833
 attn_tile,power_mw,58.0197

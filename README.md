@@ -7,40 +7,40 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run closure-pass-5 (layout of commit 164528a): signal wires on M2 (blue), M3 (green), M4 (red), M5
-(orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with their pins facing east.
-No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps on M8 and M9 are not drawn.
-Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the run's GDS.
+The routed tile of run closure-pass-6 (layout of commit cee952b; its routing is closure-pass-5's): signal wires on
+M2 (blue), M3 (green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the
+west with their pins facing east. No M7 shape lies on the bands of tracks kept for the chip's buses; the supply
+straps on M8 and M9 are not drawn. Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the run's GDS.
 
-**Status: not signed off.** `make signoff` of run closure-pass-5 (commit 164528a, runs/closure_pass_3.rst) routed
-the full-size tile with no router or DRC marker, and every own check passed with its bad input. The sign-off command
-gave **SIGNOFF FAIL**: 27 groups passed and one failed, slack, on one endpoint: hold at SS from `scan_in[3]` to its
-chain's first scan input, -1.1 ps (the same path in both modes). Setup, hold at FF, port skew, clock and signal
-slew, the cycle goal and the skew target are met. Commit cee952b makes the ECO stage keep hold at SS as well; its
-run is not recorded here. The RTL is frozen at commit c9918b8 (see below).
+**Status: SIGNOFF PASS.** `make signoff` of run closure-pass-6 (commit cee952b, runs/closure_pass_3.rst) routed the
+full-size tile with no router or DRC marker, every own check passed with its bad input, and the sign-off command
+gave **SIGNOFF PASS** (28 groups passed, the pending list empty). The run's build was made by the scripts of
+cee952b: the clone of closure-pass-5 was fast-forwarded to it and `make signoff` run again, which started at the ECO
+stage, the only stage that cee952b changes. The RTL is frozen at commit c9918b8 (see below).
 
 ## Targets and results
 
-Figures from run closure-pass-5 (runs/closure_pass_3.rst): `make signoff` of commit 164528a from a fresh clone, and
-the sign-off command's run inside it, unless the row names another source. Timing through the SRAMs, power and IR
+Figures from run closure-pass-6 (runs/closure_pass_3.rst): the layout of commit cee952b (a fresh clone of ede3b99,
+fast-forwarded to 164528a before the global route stage and to cee952b before the ECO stage), and the sign-off
+command's run inside its `make signoff`, unless the row names another source. Timing through the SRAMs, power and IR
 drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.3 ps (sign-off); +20.0 ps at global route, -5.4 ps after routing, +5.3 ps after the ECO stage's threshold voltage swaps | closure-pass-5 |
-| hold at FF, 8 ps uncertainty | no negative slack | +2.2 ps at FF; **-1.1 ps at SS** on scan_in[3] to its chain's first SI (sign-off) | closure-pass-5 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | closure-pass-5 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 30.9 ps of the mean clock arrival (the command's limit 41.65 ps) | closure-pass-5 |
-| core-domain skew | 80 ps | 62.2 ps at SS, 56.8 ps at FF (own check on extracted parasitics); 52.0 ps by the command | closure-pass-5 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | both met (clocks and electrical checks); clock pins at most 43.0 ps | closure-pass-5 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | closure-pass-5 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | closure-pass-5 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,522 M7 shapes) | closure-pass-5 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at SS (estimates) | closure-pass-5 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes | closure-pass-5 |
-| size | about 51,000 placed cells | 52,991 placed cells (46,796 after placement; 4,630 hold buffers, 1,399 clock cells, 484 port buffers, 328 scan enable buffers, 739 repair buffers), 45,351 from synthesis | closure-pass-5 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | closure-pass-5 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | closure-pass-5 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.3 ps (sign-off); +20.0 ps at global route, -5.4 ps after routing, +5.3 ps after the ECO stage's threshold voltage swaps | closure-pass-6 |
+| hold at FF, 8 ps uncertainty | no negative slack | +2.2 ps at FF, +9.1 ps at SS (sign-off); closure-pass-5 missed hold at SS by 1.1 ps on scan_in[3] before the ECO stage kept SS hold too | closure-pass-6 |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | closure-pass-6 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 30.9 ps of the mean clock arrival (the command's limit 41.65 ps) | closure-pass-6 |
+| core-domain skew | 80 ps | 62.2 ps at SS, 56.8 ps at FF (own check on extracted parasitics); 52.0 ps by the command | closure-pass-6 |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | both met (clocks and electrical checks); clock pins at most 43.0 ps | closure-pass-6 |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | closure-pass-6 |
+| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | closure-pass-6 |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,522 M7 shapes) | closure-pass-6 |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at SS (estimates) | closure-pass-6 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes | closure-pass-6 |
+| size | about 51,000 placed cells | 52,991 placed cells (46,796 after placement; 4,630 hold buffers, 1,399 clock cells, 484 port buffers, 328 scan enable buffers, 739 repair buffers), 45,351 from synthesis | closure-pass-6 |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | closure-pass-6 |
+| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | closure-pass-6 |
 
 ## Release 1.0
 
@@ -115,12 +115,13 @@ Verilog, KLayout and Python 3.
   of three rounds. The crowding itself, a floorplan matter, is not changed.
 - The ECO stage repairs by threshold voltage alone. Buffer repair with incremental routing stopped twice on two scan
   pins that the router found without access (DRT-1231).
-- The flow's own hold report keeps ring port registers at -3.9 ps at FF (closure-pass-5), which the sign-off
-  command, timing one corner at a time, does not find.
+- The flow's own hold report keeps ring port registers at -3.9 ps at FF (closure-pass-6), which the sign-off
+  command, timing one corner at a time, does not find; on port paths the two differ by a few picoseconds (the
+  ECO stage keeps 8 ps of hold at SS for that reason).
 - 2,884 of the 4,630 hold buffers sit on scan links; restitching the chains after the tree would cut most of them.
 - The global route stage does not repeat exactly at 8 threads: runs of the same scripts on equal tree databases
   part at its first global route (closure-pass-1 and closure-pass-2: 52,946 and 52,921 cells; the global route
   trial of ede3b99 and closure-pass-5: -93.3 and -166.2 ps after the first round).
 - The normalizer is 13,997 cells and the lane with its softmax unit 27,393, against a planned 6,000 and 16,000;
   see runs/first_synthesis.rst and runs/closure_pass.rst.
-- closure-pass-5 was not run with `signoff --release`; release 1.0 (section Release 1.0) stays the recorded release.
+- closure-pass-6 was not run with `signoff --release`; release 1.0 (section Release 1.0) stays the recorded release.
