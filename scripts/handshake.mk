@@ -19,10 +19,12 @@ $(HANDSHAKE_VERILATOR) -Mdir $(dir $(1))obj -o ../$(notdir $(1)) $(HANDSHAKE_BEN
 	|| { tail -20 $(dir $(1))build.log; exit 1; }
 endef
 
-# ring node with a patch from tests/cases
+# ring node with a patch from tests/cases. GNU patch 2.8 will not write its output through a path that holds a
+# symbolic link, and build/ may be one, so the patched file comes on standard output and the shell writes it.
 define patched_ring_node
 mkdir -p $(dir $(1))
-patch --quiet --fuzz=0 --output=$(1) rtl/ring_node.sv $(2)
+patch --quiet --fuzz=0 --output=- rtl/ring_node.sv $(2) > $(1).tmp
+mv $(1).tmp $(1)
 endef
 
 # synchronisers of random latency, STATUS read every ring cycle over back-to-back heads
