@@ -8,6 +8,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/handshake.mk
 include scripts/view_checks.mk
+include scripts/repeat.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
 

@@ -1,5 +1,5 @@
 BACKEND_THREADS ?= 8
-BACKEND_OPENROAD = openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
+BACKEND_OPENROAD = $(OPENROAD_LAUNCH) -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 FINAL_DIR = $(FLOW_BUILD)/final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL = flow/corners.tcl flow/stage_report.tcl flow/clock_balance.tcl flow/clock_trim.tcl $(FLOW_SDC)

@@ -14,3 +14,14 @@ proc read_corners {corners} {
     read_liberty -corner $corner $library_dir/fakeram_256x128.lib
   }
 }
+
+# Port budgets count from the register whose clock arrives nearest the mean (at_mean_arrival in the SDC), and the
+# SDC picks that register on the parasitics that are loaded when it is read. Read before any parasitics, as the
+# stages after routing did, it picked on arrivals without wires: on a routed tile, clk's reference then arrived 8 ps
+# after the mean at SS and 5 ps after it at FF, and ring_clk's 10 and 7 ps before it, so the flow read hold on the
+# core's inputs better than sign-off did and hold on the ring's inputs worse (runs/release_1_1.rst). A stage
+# therefore reads the SDC again whenever the parasitics that it times on have changed.
+proc read_port_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+}

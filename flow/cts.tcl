@@ -41,6 +41,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
 # BUFx12 alone spread the register arrivals over 72 ps, against 99 ps with BUFx4 and BUFx8 at the leaves.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -balance_levels -repair_clock_nets
+stage_checkpoint tree
 
 # sram clock buffers
 set block [ord::get_db_block]
@@ -71,6 +72,7 @@ dict for {sram_pin siblings} $sram_clocks {
     [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
 detailed_placement
+stage_checkpoint sram_clocks
 
 # balance on global-route parasitics
 # The tree is built on estimated wires. Routed, its arrivals spread over 98 ps against 73 ps estimated, so the tree
@@ -79,23 +81,27 @@ detailed_placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100
+stage_checkpoint tree_route 1
 source flow/clock_balance.tcl
 repair_clock_sink_slew 55
+stage_checkpoint sink_slew
 balance_clock clk 22 35 4
+stage_checkpoint balance
 # then late and early subtrees trimmed by the threshold voltage of their buffers (flow/clock_trim.tcl)
 source flow/clock_trim.tcl
 trim_clock clk 6 35 10 {estimate_parasitics -global_routing}
 
-# port budgets from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# port budgets from the built tree, on the parasitics that it is timed on
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage 11_cts_tree
+stage_checkpoint trim
 
 # The repairs here run on placement estimates: hold repair on global-route parasitics had not finished its first
 # report after 19 minutes (2,931 endpoints), since each inserted buffer is routed again. The global route stage
 # repairs on its own routes.
 estimate_parasitics -placement
+read_port_budgets
 
 # repair at both corners
 # The platform bars every xp cell, and with them the HB delay cells, which are freed here for hold repair.
@@ -103,12 +109,15 @@ estimate_parasitics -placement
 # parasitics. At 15 ps, SDFH's scan input (clock to QN about 27 ps at FF, SI hold up to 12 ps) failed on nearly
 # every chain link, and 5,129 of the 7,716 hold buffers drove a scan input alone.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+stage_checkpoint repair_setup
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 6 -setup_margin 0
+stage_checkpoint repair_hold
 
 # legalise
 detailed_placement
 optimize_mirroring
+stage_checkpoint legal
 check_placement -verbose
 global_connect
 

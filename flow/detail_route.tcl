@@ -41,4 +41,5 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $::env(FLOW_BUILD)/13_route.spef
 read_spef -corner slow $::env(FLOW_BUILD)/13_route.spef
 read_spef -corner fast $::env(FLOW_BUILD)/13_route.spef
+read_port_budgets
 report_stage 13_route

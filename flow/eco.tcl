@@ -4,6 +4,8 @@ source flow/clock_balance.tcl
 source flow/clock_trim.tcl
 read_corners {slow SS fast FF}
 read_db $::env(FLOW_BUILD)/13_route.odb
+# The SDC is read before the parasitics, since a load that it sets after them is timed wrongly, and again after
+# them for the port budgets (flow/corners.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set reports $::env(FLOW_BUILD)/reports
@@ -127,10 +129,26 @@ proc eco_swap_slew {report} {
   return $swaps
 }
 
+# The worst slack of a check at a corner, from a search of the paths. The timer's running worst slack was seen
+# stale after these swaps: on a routed tile it read -1987.2 ps of setup at SS where the paths gave -2.0 ps.
+proc eco_worst {delay scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay paths at $scene"
+  }
+  return $worst
+}
+
 proc eco_figures {} {
-  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-  set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
-  puts [format "14_eco: hold %.1f ps at SS" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
+  set setup [eco_worst max slow]
+  set hold [eco_worst min fast]
+  puts [format "14_eco: hold %.1f ps at SS" [eco_worst min slow]]
   unset_case_analysis [get_ports scan_en]
   set slew [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_en]
@@ -250,6 +268,7 @@ proc eco_port_spread {clock ports} {
 # minutes in, on two scan pins next to new buffers that it found without access (DRT-1231).
 read_spef -corner slow $::env(FLOW_BUILD)/13_route.spef
 read_spef -corner fast $::env(FLOW_BUILD)/13_route.spef
+read_port_budgets
 report_stage 14_eco_before
 lassign [eco_figures] setup hold slew_violations
 puts [format "14_eco before: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slew_violations]
@@ -258,6 +277,8 @@ puts [format "14_eco before: setup %.1f ps, hold %.1f ps, %d slew violations" $s
 # follow and for the difference between this session's two corners and sign-off's one.
 set ::eco_port_window 35
 set port_swaps [eco_port_trim clk $::eco_port_window 4]
+# the trim moves the port registers' clocks, and with them the mean arrival
+read_port_budgets
 
 unset_case_analysis [get_ports scan_en]
 # a driver can move twice, RVT to SLVT, when one step leaves the pin over the limit
@@ -270,9 +291,9 @@ foreach pass {1 2} {
 set_case_analysis 0 [get_ports scan_en]
 set setup_swaps [eco_swap_paths max 3 10 4]
 set hold_swaps [eco_swap_paths min 3 30 10]
-# Hold at SS: the port inputs' external delays count from the mean clock arrival, which this two-corner session
-# and sign-off's one-corner sessions place a few picoseconds apart. In closure-pass-5 sign-off found scan_in[3] to
-# its chain's first SI 1.1 ps short at SS, where this session read +2.4 ps; hold at SS is therefore kept to 8 ps.
+# Hold at SS: in closure-pass-5 sign-off found scan_in[3] to its chain's first SI 1.1 ps short at SS, where this
+# session read +2.4 ps. This session then read the SDC before the parasitics, and so timed the ports from a reference
+# register 8 ps after the mean at SS (flow/corners.tcl, read_port_budgets). Hold at SS is kept to 8 ps as well.
 incr hold_swaps [eco_swap_paths min 8 30 10 slow]
 lassign [eco_figures] setup hold slew_violations
 puts [format "14_eco: %d port clock, %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \

@@ -35,4 +35,5 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $final/attn_tile.spef
 read_spef -corner slow $final/attn_tile.spef
 read_spef -corner fast $final/attn_tile.spef
+read_port_budgets
 report_stage 15_final

@@ -14,7 +14,12 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+# OpenROAD's commands order some of their work by the addresses of the database's objects (optimize_mirroring
+# turned 3 cells differently in two clock tree runs from one placement), and the kernel places each process at
+# random addresses. Each stage therefore runs with address randomization off, so that a stage repeats exactly from
+# its input (runs/release_1_1.rst). setarch refuses where the system does not allow it, and the stage then fails.
+OPENROAD_LAUNCH = setarch $(shell uname -m) -R openroad
+OPENROAD = $(OPENROAD_LAUNCH) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 STAGE_TIME = /usr/bin/time -a -o $(FLOW_LOG)/stage_times.txt -f
 
 # one openroad stage: script, database name

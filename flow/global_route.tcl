@@ -17,16 +17,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/12_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 12_groute_initial
+stage_checkpoint initial_route 1
 
 # the clock tree stage balanced the tree on its own global route; this route differs a little from that one
 source flow/clock_balance.tcl
 repair_clock_sink_slew 55
+stage_checkpoint sink_slew
 balance_clock clk 22 35 2
+stage_checkpoint balance
 source flow/clock_trim.tcl
 trim_clock clk 6 35 10 {estimate_parasitics -global_routing}
-read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage 12_groute_balanced
+stage_checkpoint trim
 
 # electrical and timing repair, in rounds on the routes of the round before
 # Routed wires come out longer than their guides, so slew and capacitance are repaired with margin. The scan enable
@@ -44,6 +48,8 @@ proc route_incremental {report} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
   estimate_parasitics -global_routing
+  read_port_budgets
+  stage_checkpoint route_[file rootname [file tail $report]] 1
 }
 
 foreach round {1 2 3} {
@@ -51,10 +57,13 @@ foreach round {1 2 3} {
   puts "12_groute round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
     capacitance violations before repair"
   repair_design -slew_margin 20 -cap_margin 10
+  stage_checkpoint repair_design_$round
   set_case_analysis 0 [get_ports scan_en]
   route_incremental $::env(FLOW_BUILD)/reports/12_congestion_design_$round.rpt
   repair_timing -setup -setup_margin 20 -repair_tns 100
+  stage_checkpoint repair_setup_$round
   repair_timing -hold -hold_margin 6 -setup_margin 10
+  stage_checkpoint repair_hold_$round
   route_incremental $::env(FLOW_BUILD)/reports/12_congestion_timing_$round.rpt
   report_stage 12_groute_round_$round
 }
@@ -62,6 +71,7 @@ foreach round {1 2 3} {
 # global route trial of ede3b99 a hold buffer on a load port input (ld_data[184]) drove 28.5 fF once routed, at
 # 237 ps of slew, and the stage ended at -18.3 ps. Setup is repaired once more on the final routes.
 repair_timing -setup -setup_margin 20 -repair_tns 100
+stage_checkpoint repair_setup_final
 route_incremental $::env(FLOW_BUILD)/reports/12_congestion_setup.rpt
 report_stage 12_groute_setup
 unset_case_analysis [get_ports scan_en]
@@ -71,6 +81,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
+stage_checkpoint antennas 1
 check_placement -verbose
 check_antennas -report_file $reports/12_antennas.rpt
 global_connect

@@ -53,3 +53,27 @@ proc report_stage {stage} {
       [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
 }
+
+# With FLOW_CHECKPOINTS set, a stage writes its design as DEF, its global routing guides where they exist, and its
+# worst slacks at full precision after each step that changes the design, so that two runs of the stage from one
+# input can be compared step by step (scripts/repeat_stage.sh). Without it, nothing is written.
+proc stage_checkpoint {tag {guides 0}} {
+  if {![info exists ::env(FLOW_CHECKPOINTS)]} {
+    return
+  }
+  set dir $::env(FLOW_CHECKPOINTS)
+  file mkdir $dir
+  set name [format "%02d_%s" [incr ::stage_checkpoint_count] $tag]
+  write_def $dir/$name.def
+  if {$guides} {
+    write_guides $dir/$name.guide
+  }
+  set file [open $dir/$name.timing w]
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      puts $file "$scene $side [sta::worst_slack_scene [sta::find_scene $scene] $side]\
+        [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]"
+    }
+  }
+  close $file
+}

@@ -1,6 +1,6 @@
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(FLOW_BUILD)/views
-VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+VIEWS_OPENROAD = $(OPENROAD_LAUNCH) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 VIEWS_SDC = $(VIEWS_WORK)/func_views.sdc
 VIEWS_MODEL = $(addprefix $(VIEWS_DIR)/model/,$(notdir $(wildcard model/*.py)) usage.rst)
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,attn_tile.gds attn_tile.lef attn_tile.v attn_tile_SS.lib attn_tile_FF.lib \
