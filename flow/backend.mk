@@ -14,8 +14,9 @@ endef
 .PHONY: cts route eco final views layout
 
 # clock tree
-$(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl $(BACKEND_TCL)
+$(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl flow/mirror.tcl $(BACKEND_TCL)
 	$(call backend_stage,flow/cts.tcl,11_cts)
+	$(call mirror_stage,$(FLOW_BUILD)/11_legal.odb,$@,11_mirror)
 
 cts: $(FLOW_BUILD)/11_cts.odb
 

@@ -116,13 +116,14 @@ stage_checkpoint repair_hold
 
 # legalise
 detailed_placement
-optimize_mirroring
 stage_checkpoint legal
 check_placement -verbose
 global_connect
 
-write_db $::env(FLOW_BUILD)/11_cts.odb
+# mirrored in a process of its own (flow/mirror.tcl)
+write_db $::env(FLOW_BUILD)/11_legal.odb
 
+# figures before mirroring
 estimate_parasitics -placement
 report_stage 11_cts
 report_cts

@@ -26,13 +26,13 @@ repair_design
 
 # legalise
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
-write_db $::env(FLOW_BUILD)/10_placed.odb
+# mirrored in a process of its own (flow/mirror.tcl)
+write_db $::env(FLOW_BUILD)/10_legal.odb
 
-# placed timing at the slow corner
+# placed timing at the slow corner, before mirroring
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
   > $reports/placed_setup.rpt

@@ -14,13 +14,19 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-# OpenROAD's commands order some of their work by the addresses of the database's objects (optimize_mirroring
-# turned 3 cells differently in two clock tree runs from one placement), and the kernel places each process at
-# random addresses. Each stage therefore runs with address randomization off, so that a stage repeats exactly from
-# its input (runs/release_1_1.rst). setarch refuses where the system does not allow it, and the stage then fails.
+# optimize_mirroring orders its work by the addresses of the database's nets (flow/mirror.tcl), and the kernel
+# places each process at random addresses. Every openroad stage therefore runs with address randomization off, and
+# the mirroring runs in a process of its own that only reads the database, so that a stage repeats exactly from its
+# input (runs/release_1_1.rst). setarch refuses where the system does not allow it, and the stage then fails.
 OPENROAD_LAUNCH = setarch $(shell uname -m) -R openroad
 OPENROAD = $(OPENROAD_LAUNCH) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 STAGE_TIME = /usr/bin/time -a -o $(FLOW_LOG)/stage_times.txt -f
+
+# mirroring of a legal placement in a process of its own (flow/mirror.tcl): database in, database out, log name
+define mirror_stage
+$(STAGE_TIME) '$(3) %e s %M kB' env MIRROR_IN=$(1) MIRROR_OUT=$(2) $(OPENROAD) flow/mirror.tcl \
+	> $(FLOW_LOG)/$(3).log 2>&1 || { tail -40 $(FLOW_LOG)/$(3).log; exit 1; }
+endef
 
 # one openroad stage: script, database name
 define openroad_stage
@@ -72,8 +78,9 @@ $(FLOW_BUILD)/9_stitched.odb: $(FLOW_BUILD)/8_global.odb flow/scan_stitch.tcl fl
 	$(call openroad_stage,flow/scan_stitch.tcl,9_stitched)
 
 $(FLOW_BUILD)/10_placed.odb: $(FLOW_BUILD)/9_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl \
-		flow/libraries.tcl $(FLOW_SDC)
+		flow/libraries.tcl flow/mirror.tcl $(FLOW_SDC)
 	$(call openroad_stage,flow/detail_place.tcl,10_placed)
+	$(call mirror_stage,$(FLOW_BUILD)/10_legal.odb,$@,10_mirror)
 
 global-place: $(FLOW_BUILD)/9_stitched.odb
 

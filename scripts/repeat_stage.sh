@@ -5,6 +5,8 @@
 # INPUT_FILE the files that it reads from its build folder (build/flow/11_cts.odb). Each run gets OUT_DIR/run1 or
 # run2 as its build folder and writes checkpoints there (flow/stage_report.tcl, stage_checkpoint); the output
 # database is written out as DEF too. THREADS (default 8) is the thread count of both runs.
+# With MIRROR_FROM set (11_legal.odb), each run then mirrors that database into OUTPUT_ODB by flow/mirror.tcl in a
+# process of its own, as the flow's recipe does.
 # The exit status is that of scripts/compare_checkpoints.py: 0 only when both runs ended and every checkpoint and
 # the output are equal.
 set -u
@@ -25,9 +27,16 @@ for run in run1 run2; do
     cp -p "$input" "$out/$run/" || exit 1
   done
 done
+mirror=${MIRROR_FROM:-}
 for run in run1 run2; do
-  env FLOW_BUILD="$out/$run" FLOW_SDC="$sdc" FLOW_CHECKPOINTS="$out/$run/checkpoints" \
-    $launch -exit -no_init -no_splash -threads "$threads" "$script" > "$out/$run/stage.log" 2>&1 &
+  (
+    env FLOW_BUILD="$out/$run" FLOW_SDC="$sdc" FLOW_CHECKPOINTS="$out/$run/checkpoints" \
+      $launch -exit -no_init -no_splash -threads "$threads" "$script" > "$out/$run/stage.log" 2>&1 || exit 1
+    if [ -n "$mirror" ]; then
+      env MIRROR_IN="$out/$run/$mirror" MIRROR_OUT="$out/$run/$output" \
+        $launch -exit -no_init -no_splash -threads "$threads" flow/mirror.tcl > "$out/$run/mirror.log" 2>&1 || exit 1
+    fi
+  ) &
 done
 status=0
 for job in $(jobs -p); do
