@@ -74,10 +74,28 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 stage_checkpoint repair_setup_final
 route_incremental $::env(FLOW_BUILD)/reports/12_congestion_setup.rpt
 report_stage 12_groute_setup
+# That last route can detour a net again: in release-1.1 it took u_kv/_0589_, an INVx2 driving one pin 36 um away in
+# the strip west of the SRAMs, to 33 fF and 520 ps of slew, which routed at 349 ps against the limit of 320 and
+# failed sign-off. Slew and capacitance are therefore repaired on the final routes as well, until none is left or
+# for three passes.
+foreach pass {1 2 3} {
+  unset_case_analysis [get_ports scan_en]
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  puts "12_groute final pass $pass: $slew_count slew and $cap_count capacitance violations"
+  if {!$slew_count && !$cap_count} {
+    set_case_analysis 0 [get_ports scan_en]
+    break
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  route_incremental $::env(FLOW_BUILD)/reports/12_congestion_final_$pass.rpt
+}
 unset_case_analysis [get_ports scan_en]
 puts "12_groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
   violations after the rounds"
 set_case_analysis 0 [get_ports scan_en]
+report_stage 12_groute_final
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
