@@ -67,7 +67,7 @@ arc of a view differs from the flat timing without derates by more than its tole
 and 5 ps on clock to output. The output arcs are tables over the external load that leave out the load of the port's
 own net inside the tile, which makes them up to 3.9 ps early.
 
-The figures of run closure-pass-6 (layout of commit cee952b) cover 312 inputs
+The figures of run release-1.1 (layout of commit 1750f7c) cover 312 inputs
 with setup arcs, 310 with hold arcs and 173 outputs, each at a rising and a falling transition. The difference
 columns give the largest distance between a view and the flat timing without derates, the optimism columns the
 largest amount by which a view is easier than the flat timing with the SDC's derates, and the last column how far
@@ -79,8 +79,8 @@ corner clk insertion  difference, difference, optimism,  optimism,  optimism,  e
                       hold (ps)   output (ps)                       output
                                                                     (ps)
 ====== ============== =========== =========== ========== ========== ========== ============
-SS     266.5 to 336.4 0.01        3.86        30.3       30.5       31.5       50.5
-FF     156.1 to 214.9 0.01        2.71        18.9       19.0       18.9       28.2
+SS     270.9 to 336.4 0.01        3.86        28.7       28.9       31.3       50.8
+FF     156.7 to 216.0 0.01        2.67        17.0       17.2       18.8       29.0
 ====== ============== =========== =========== ========== ========== ========== ============
 
 Clocks and resets
@@ -160,8 +160,8 @@ VDD    7.560, 32.136, 56.712, 81.288, 105.864, 130.440
 
 The static drop inside the tile is held to 3% of the supply on each rail at the workload's power, counting 3 mW for each
 SRAM. The chip's own grid adds its drop above the tile's M9 pins, so the chip's budget for a tile is the tile's 3% plus
-the share that the chip keeps for itself. In closure-pass-6 the tile drew 58.0 mW over the workload at SS, and its
-own drop was 1.22% on VDD and 0.97% on VSS with the supply held ideal at its M9 pins, about two fifths of the 3% (both
+the share that the chip keeps for itself. In release-1.1 the tile drew 58.0 mW over the workload at SS, and its
+own drop was 1.20% on VDD and 0.97% on VSS with the supply held ideal at its M9 pins, about two fifths of the 3% (both
 estimates, resting on the SRAMs' stated 3 mW).
 
 Scan

@@ -14,3 +14,7 @@ closure-pass-4,6f1118a,2026-12-20,global route (stopped at -33.8 ps),1,52968 + t
 grt-trial,ede3b99,2026-12-20,global route stage alone on closure-pass-4's tree database,1,52973 + taps,145.9 x 189.3,,-18.3 (global route),-18.3,+6.0 (FF; global route),0,,closure_pass_3.rst
 closure-pass-5,164528a,2026-12-20,sign-off (make signoff from a clean clone of ede3b99 restarted at the global route stage on 164528a; SIGNOFF FAIL on hold at SS by 1.1 ps),1,52991 + taps and fill,145.9 x 189.3,57.2,+5.3,0,+2.2 (FF); -1.1 (SS),0,0 router and 0 DRC markers,closure_pass_3.rst
 closure-pass-6,cee952b,2026-12-20,sign-off (make signoff in the clone of closure-pass-5 at cee952b from the ECO stage; SIGNOFF PASS),1,52991 + taps and fill,145.9 x 189.3,57.2,+5.3,0,+2.2 (FF); +9.1 (SS),0,0 router and 0 DRC markers,closure_pass_3.rst
+rep-a,6c959c3,2026-12-21,clock tree (make cts; repeat comparison with rep-b),1,52518 (tree),145.9 x 189.3,,,,,,,release_1_1.rst
+rep-b,6c959c3,2026-12-21,clock tree (make cts; equal to rep-a up to placement; 3 cells mirrored differently after the tree),1,52518 (tree),145.9 x 189.3,,,,,,,release_1_1.rst
+rel-58399fe,58399fe,2026-12-21,global route (stopped: two builds' tree databases differed in 3 orientations),1,52520 (tree),145.9 x 189.3,,,,,,,release_1_1.rst
+release-1.1,1750f7c,2026-12-21,sign-off (make signoff from a clean clone; 15 own checks pass; SIGNOFF FAIL on the slew of one pin),1,53004 + taps and fill,145.9 x 189.3,57.2,+3.6,0,+3.1 (FF); +8.9 (SS),0,0 router and 0 DRC markers,release_1_1.rst
