@@ -60,10 +60,11 @@ What changed from release 1.0 (commit 648bae8):
   more after them;
 - the own checks that patch the ring node run with `build/` a symbolic link;
 - the flow repeats: every openroad stage runs with address randomization off, and the mirroring of the placement and
-  of the tree runs in a process of its own; two builds of 1750f7c gave byte-equal databases (runs/release_1_1.rst);
+  of the tree runs in a process of its own; two builds of 1750f7c gave byte-equal databases up to the global route
+  stage, the last that both had reached when this was written (runs/release_1_1.rst);
 - every stage reads its port budgets on the parasitics that it times on, so the flow's port timing matches
-  sign-off's: ring input hold at FF read +4.3 ps in the flow and +4.6 ps by the command, where the flow of release
-  1.0 read about 6 ps worse than the command;
+  sign-off's: ring input hold at FF read +4.3 ps in the flow and +4.6 ps by the command, where the flow before
+  commit 58399fe read it about 6 ps worse than the command;
 - the ECO stage's figures come from a path search.
 
 ## Release 1.0
