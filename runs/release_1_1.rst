@@ -116,17 +116,37 @@ mirroring in a fresh process    ``flow/mirror.tcl`` on one legal placement, six 
 its detailed route only when release-1.1's had ended, since the two would not have fitted in memory together (21.8 GB
 each at its peak, on a 47 GB machine).
 
-Byte for byte, up to the global route stage (the later stages follow in a later record)::
+release-1.1-b's detailed route took 133 min against release-1.1's 105, with the other runs of this record sharing the
+machine, and ended the same. ``scripts/compare_builds.sh`` over the two build folders (exit 0)::
 
-    EQUAL flow/synth/attn_tile.v        EQUAL flow/8_global.odb
-    EQUAL flow/2_floorplan.odb           EQUAL flow/9_stitched.odb
-    EQUAL flow/3_macros.odb              EQUAL flow/10_legal.odb
-    EQUAL flow/4_pins.odb                EQUAL flow/10_placed.odb
-    EQUAL flow/5_grid.odb                EQUAL flow/11_legal.odb
-    EQUAL flow/6_taps.odb                EQUAL flow/11_cts.odb
-    EQUAL flow/7_scan.odb                EQUAL flow/12_groute.odb
+    EQUAL flow/synth/attn_tile.v                     EQUAL flow/13_route.odb
+    EQUAL flow/2_floorplan.odb                       EQUAL flow/13_route.spef (but its *DATE line)
+    EQUAL flow/3_macros.odb                          EQUAL flow/14_eco.odb
+    EQUAL flow/4_pins.odb                            EQUAL flow/15_final.odb
+    EQUAL flow/5_grid.odb                            EQUAL flow/final/attn_tile.def
+    EQUAL flow/6_taps.odb                            EQUAL flow/final/attn_tile.v
+    EQUAL flow/7_scan.odb                            EQUAL flow/final/attn_tile.spef (but its *DATE line)
+    EQUAL flow/8_global.odb                          EQUAL flow/final/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL flow/9_stitched.odb                        EQUAL views/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL flow/scan_chains.txt                       EQUAL views/attn_tile.lef
+    EQUAL flow/10_legal.odb                          EQUAL views/attn_tile.v
+    EQUAL flow/10_placed.odb                         EQUAL views/attn_tile_SS.lib
+    EQUAL flow/11_legal.odb                          EQUAL views/attn_tile_FF.lib
+    EQUAL flow/11_cts.odb                            EQUAL views/attn_tile_SS.spef (but its *DATE line)
+    EQUAL flow/12_groute.odb                         EQUAL views/attn_tile_FF.spef (but its *DATE line)
+    30 files compared
+    BUILDS EQUAL
 
-The later stages were not yet compared when this was written: release-1.1-b was in its detailed route stage.
+Every database of the two builds is equal byte for byte; the SPEF files differ only in the time in their ``*DATE``
+line, and the GDS files, whose headers hold the time they were written, are equal shape by shape. The script was
+seen to fail on a bad input twice: against rep-a's build (whose flow differs from the tree stage on) it listed
+``10_legal.odb`` and ``11_legal.odb`` as in one build only and gave the DEF difference of ``11_cts.odb`` (exit 1),
+and ``strmcmp`` failed on a copy of the final GDS with one shape removed ("Layouts differ", exit 1).
+
+What this does not show: the mirroring now repeats because its process lays the nets out in memory the same way
+each time, not because the tool's order is fixed. Another build of OpenROAD, or any change to what that process reads
+or allocates before the mirroring, may give another order and turn cells differently; the builds would then part
+at the placement or tree stage, as rep-a and rep-b did.
 
 The flow's hold report against sign-off
 ---------------------------------------
@@ -240,4 +260,46 @@ That flow has not been routed or signed off in this session.
 sign-off's FF report (``u_ring/ring_out_data[4]`` as the reference, at 62.5 ps). Setup at SS and hold at FF read
 +3.6 and +3.1 ps in both.
 
-``signoff run --release`` on this build and the drc group with four other seeds were running when this was written.
+**--release.** ``signoff run signoff/attn_tile.toml --release -j 6 --out build/signoff/release`` on the same build::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_kv/_1607_/A1 0.3489 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_kv/_1607_/A1 0.3489 ns (at most 0.32)
+    SIGNOFF FAIL attn_tile (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off.
+
+**DRC windows.** The drc group checks 64 of the die's 320 windows a run (10 um windows, 16 columns by 20 rows). On
+the same build it was run again alone with ``--seed`` 1, 2, 3 and 4, each with its own ``--out``
+(``build/signoff/drc_seed_N``, ``-j 2``). Each passed: 0 markers outside the 15 to 17 rules that stock blocks break
+(26,627 to 29,765 such markers a run, not judged). The ``--release`` run drew the same windows as the first run.
+The windows of each run were read off its window GDS files, by the median centre of the shapes of the fullest layer
+in each (a reading of the command's output, not a figure that the command prints). Over the five draws, 155 of the
+320 windows were checked and 165 were not::
+
+    row  column 0 to 15 (west to east); # checked, . not checked
+    19   ....#...#.##....
+    18   .......#..#####.
+    17   #..#....#.#####.
+    16   ..........######
+    15   ..........######
+    14   .......#..######
+    13   ##......#.#####.
+    12   ##...#....######
+    11   ##.........####.
+    10   ###############.
+     9   ################
+     8   ##..#.....######
+     7   #...#..##...####
+     6   .#....#....#####
+     5   ##.#......##.###
+     4   #..#......######
+     3   ##........######
+     2   .#.#......###.#.
+     1   #.........####..
+     0   ....##.....###..
+
+Most windows left out lie over the SRAM columns (columns 1 to 9, rows 0 to 8 and 11 to 19), where the SRAMs are black
+boxes and only the routing above them is drawn; the rest are scattered over the logic. No window was found with a
+marker.

@@ -2,8 +2,10 @@
 # Compares two builds of one commit, file by file, in the order the flow makes them.
 #   scripts/compare_builds.sh BUILD_A BUILD_B [OUT_DIR]
 # BUILD_A and BUILD_B are build folders (build/ of two clones). Each file of the list that exists in either build is
-# compared as bytes; a database that differs is written out as DEF into OUT_DIR (default build/compare) and compared
-# by scripts/compare_checkpoints.py. Logs and reports are not compared, since they hold times and paths. The exit
+# compared as bytes. Two kinds hold the time they were written: a SPEF in its *DATE line, which is left out of the
+# comparison, and a GDS in its headers, so two GDS files that differ as bytes are compared by KLayout's strmcmp,
+# shape by shape. A database that differs is written out as DEF into OUT_DIR (default build/compare) and compared by
+# scripts/compare_checkpoints.py. Logs and reports are not compared, since they hold times and paths. The exit
 # status is 0 only when every listed file that exists in one build exists in the other and is equal.
 set -u
 if [ $# -lt 2 ]; then
@@ -11,6 +13,7 @@ if [ $# -lt 2 ]; then
   exit 2
 fi
 a=$1 b=$2 out=${3:-build/compare}
+mkdir -p "$(dirname "$out")"
 launch=${OPENROAD_LAUNCH:-openroad}
 files="flow/synth/attn_tile.v flow/2_floorplan.odb flow/3_macros.odb flow/4_pins.odb flow/5_grid.odb flow/6_taps.odb
 flow/7_scan.odb flow/8_global.odb flow/9_stitched.odb flow/scan_chains.txt flow/10_legal.odb flow/10_placed.odb
@@ -34,6 +37,20 @@ for file in $files; do
     echo "EQUAL $file"
     continue
   fi
+  case $file in
+    *.spef)
+      if cmp -s <(grep -v '^\*DATE ' "$a/$file") <(grep -v '^\*DATE ' "$b/$file"); then
+        echo "EQUAL $file (but its *DATE line)"
+        continue
+      fi
+      ;;
+    *.gds)
+      if strmcmp "$a/$file" "$b/$file" > "$out-strmcmp.log" 2>&1; then
+        echo "EQUAL $file (shape by shape, strmcmp)"
+        continue
+      fi
+      ;;
+  esac
   status=1
   echo "DIFFER $file"
   case $file in

@@ -52,7 +52,10 @@ drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 Release 1.1 is run release-1.1: `make signoff` from a clean clone of commit 1750f7c, with `build/` a symbolic link to
 an empty folder, in 3 h 45 min on 8 threads. It is **not signed off**: the sign-off command gave SIGNOFF FAIL on the
-slew of one pin (above).
+slew of one pin (above); `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF FAIL on the same
+item (28 groups passed). The drc group, run again with four other seeds, passed each time; the five draws checked
+155 of the die's 320 windows (runs/release_1_1.rst lists which). A second build of 1750f7c from a clean clone
+(release-1.1-b) was equal to it, database by database.
 
 What changed from release 1.0 (commit 648bae8):
 - the ECO stage trims the clock of port registers far from the mean arrival, and keeps 8 ps of hold at SS too;
@@ -60,8 +63,8 @@ What changed from release 1.0 (commit 648bae8):
   more after them;
 - the own checks that patch the ring node run with `build/` a symbolic link;
 - the flow repeats: every openroad stage runs with address randomization off, and the mirroring of the placement and
-  of the tree runs in a process of its own; two builds of 1750f7c gave byte-equal databases up to the global route
-  stage, the last that both had reached when this was written (runs/release_1_1.rst);
+  of the tree runs in a process of its own; two builds of 1750f7c from clean clones gave byte-equal databases at
+  every stage, equal netlists, parasitics (but their date lines), views and GDS (runs/release_1_1.rst);
 - every stage reads its port budgets on the parasitics that it times on, so the flow's port timing matches
   sign-off's: ring input hold at FF read +4.3 ps in the flow and +4.6 ps by the command, where the flow before
   commit 58399fe read it about 6 ps worse than the command;
@@ -159,8 +162,7 @@ address randomization off.
 - Repeat: `optimize_mirroring` orders its work by the nets' addresses. It now runs in a process of its own with
   address randomization off, where it repeated in every trial; the tool's order is not fixed, so a change of memory
   layout in that process (another OpenROAD build, say) could still turn a cell differently.
-  Two builds of 1750f7c were byte-equal up to the global route stage; the later stages' comparison follows in
-  runs/release_1_1.rst.
+  Two builds of 1750f7c were equal at every stage.
 - 2,881 of the 4,650 hold buffers sit on scan links; restitching the chains after the tree would cut most of them.
 - The normalizer is 13,997 cells and the lane with its softmax unit 27,393, against a planned 6,000 and 16,000;
   see runs/first_synthesis.rst and runs/closure_pass.rst.
