@@ -90,8 +90,8 @@ alone (commit 58399fe), a clock tree stage run twice by ``repeat_stage.sh`` gave
 builds of rel-58399fe still turned the same two delay buffers and one NAND2 the other way round. Mirroring one legal
 placement in six fresh processes (three with randomization off, from different folders and with a 20 kB
 environment variable added; three with it on) gave six byte-equal databases, equal to the ``10_placed.odb`` of
-rep-a: at placement the split changed nothing. The cost in run time is one database read and write a stage, about
-30 s.
+rep-a: at placement the split changed nothing. The cost in run time is one database read and write a stage: 3 to 5 s
+in release-1.1 (``10_mirror``, ``11_mirror``).
 
 **Repeat trials.** Each pair ran side by side at 8 threads:
 
@@ -104,7 +104,7 @@ global route, randomization on  ``flow/global_route.tcl`` of 58399fe twice from 
                                 rep-a's ``11_cts.odb``                           of 22 checkpoints equal
 global route, randomization off the same under ``setarch -R``                    byte-equal, and equal to the
                                                                                  pair above
-builds rel-58399fe              two ``make`` builds of 58399fe                   equal to ``10_placed.odb``;
+builds rel-58399fe              two ``make`` builds of 58399fe                   equal up to ``10_placed.odb``;
                                                                                  ``11_cts.odb`` differed in 3
                                                                                  orientations
 mirroring in a fresh process    ``flow/mirror.tcl`` on one legal placement, six  six byte-equal databases
@@ -151,9 +151,9 @@ at the placement or tree stage, as rep-a and rep-b did.
 The flow's hold report against sign-off
 ---------------------------------------
 
-The fresh clone of 6c959c3 reported ``ring_in_data[31]`` to ``u_ring/ring_out_data[31]`` at FF with the launch
-clock at 56.5 ps and the capturing register's at 82.3 ps, and ring port registers at -3.6 to -3.9 ps of hold, which
-the sign-off command did not find.
+A fresh-clone build of 6c959c3, made before this release and not kept on this machine, reported ``ring_in_data[31]``
+to ``u_ring/ring_out_data[31]`` at FF with the launch clock at 56.5 ps and the capturing register's at 82.3 ps, and
+ring port registers at -3.6 to -3.9 ps of hold, which the sign-off command did not find.
 
 Port budgets count from the register whose clock arrives nearest the mean (``at_mean_arrival`` in the SDC), and the
 SDC picks that register on the parasitics loaded when it is read. The detailed route, ECO and final stages read the
@@ -172,8 +172,8 @@ committed)::
       both corners (the flow)
 
 With the reference read before the wires, clk's inputs were timed from a register 8.0 ps after the mean at SS and
-4.8 ps after it at FF, and ring_clk's from one 10.1 ps before the mean at SS and 6.9 ps before it at FF. On the ring
-input of the issue, hold at FF read 6.0 ps in the flow's order against 11.6 ps in an FF session with the SDC read
+4.8 ps after it at FF, and ring_clk's from one 10.1 ps before the mean at SS and 6.9 ps before it at FF. On that ring
+input, hold at FF read 6.0 ps in the flow's order against 11.6 ps in an FF session with the SDC read
 after the SPEF, as sign-off reads it. So the flow's session was wrong and sign-off's report was right: the flow read
 the ring inputs' hold about 6 ps worse and the core inputs' hold 5 ps (FF) to 8 ps (SS) better than sign-off. The
 second half explains closure-pass-5, where sign-off found ``scan_in[3]`` 1.1 ps short of hold at SS and the flow
@@ -195,7 +195,8 @@ the SPEF, printed ``setup -1987.2 ps`` at its end, while its own report of the s
 later, gave a worst setup slack of -2.0 ps. The figure came from the timer's running worst slack
 (``sta::worst_slack_scene``) read right after the swaps; a session with a slack read between the swaps printed
 -2.0 ps, with the same swaps. The ECO stage's figures now come from a search of the paths (``eco_worst``), which
-gave -2.0 ps on the same run. The swap decisions use path searches and were the same in every variant tried.
+gave -2.0 ps on the same run. The swap decisions use path searches, and the three variants with the budgets read after the SPEF made the
+same swaps.
 
 Release-1.1
 -----------
@@ -242,8 +243,8 @@ slew; IR drop 1.20% on VDD and 0.97% on VSS (estimates); 0 router markers, 0 DRC
 its pins, about four times the wire that a direct route would need. The global route stage's rounds had repaired the
 strip (59, 12 and 1 slew misses at the start of rounds 1 to 3), but the incremental route after the last setup
 repair detoured this net again: at the end of the stage it read 520 ps at ``A1`` and 358 ps at the driver. After
-routing it read 369 ps; the ECO stage's driver swap has nothing left to give (the driver is already SLVT), and its
-second pass left 348.9 ps, which is what sign-off read too.
+routing it read 369 ps; the ECO stage's first slew pass brought it to 348.9 ps, and its driver, then SLVT, had no
+faster flavour left for the second. Sign-off read 348.9 ps too.
 
 Commit 8a1080a repairs slew and capacitance on the stage's final routes, for up to three passes (grt-fix trial:
 ``flow/global_route.tcl`` of 8a1080a run alone on release-1.1's ``11_cts.odb``, 8 threads)::
