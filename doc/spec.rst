@@ -325,9 +325,48 @@ synchroniser releases it, and the ring node sees the core-in-reset bit through a
 
 Every flip-flop is a scan flip-flop. After synthesis each of the 6,134 flip-flops is rebuilt as the SDFH cell of its
 drive and threshold voltage, and after global placement they are stitched by location into eight chains on ``clk``
-and one on ``ring_clk``. No chain ends on a synchroniser's first stage. In scan shift both clocks run at 100 MHz with
+and one on ``ring_clk``, so that placement sees the scan wires. Once the clock trees are built, the chains are
+stitched again on the trees (see "Scan chain order"), and those are the chains that the tile hands over in
+``scan_chains.txt``. No chain ends on a synchroniser's first stage. In scan shift both clocks run at 100 MHz with
 ``scan_en`` at 1. ``scan_en`` reaches the scan flip-flops and the clock gates' test enables through a buffer tree
 that the electrical repair after placement builds.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+A scan link runs from the QN of the launching flip-flop L to the SI of the capturing flip-flop C, both on one clock.
+Its hold slack at FF is::
+
+    early(L) + 0.95 t_CQ + t_wire - late(C) - t_hold(SI) - 8 ps + crpr(L, C)
+
+where early and late are the derated clock arrivals at the two CLK pins, and crpr is the late less the early arrival
+at the last pin that the two clock paths share, which the timer credits back. From the FF Liberty of SDFHx1, which is
+6,102 of the 6,134 scan flip-flops: clock to QN is 26.8 ps at least (25.5 ps derated), and the SI hold time is at most
+7.5 ps for clock and data slews up to 40 ps. With equal arrivals a link therefore has 25.5 - 7.5 - 8 = 10 ps before
+the wire, and the flow's hold margin of 6 ps leaves an allowance of 4 ps. The rule for a link that needs no hold
+buffer is::
+
+    late(C) - early(L) - crpr(L, C) <= 4 ps
+
+that is, the launching flip-flop is clocked no earlier than the capturing one, within 4 ps after the credit. Links
+between two flip-flops on one leaf net have a crpr of nearly all their arrival, and meet the rule with a few
+picoseconds to spare whichever way they run; links between leaves lose the OCV on the clock paths below their
+shared pin, so they must run from the later leaf to the earlier one.
+
+The chains are stitched again after the tree is built and balanced, and before any hold repair
+(``flow/scan_restitch.tcl``), on the tree's global-route parasitics at FF:
+
+- the flip-flops of each clock domain are grouped by the leaf net that clocks them, and the groups are listed in the
+  order of a walk of the tree, so that neighbouring groups share a deep branch;
+- that list is cut into chains of equal length, eight on ``clk`` (759 flip-flops, the last 755) and one of 66 on
+  ``ring_clk``, so that each chain holds whole subtrees;
+- inside a chain, the order is built one link at a time from the latest-clocked flip-flop: the next one is the
+  nearest that keeps the rule among those clocked within 4 ps of the latest one left, where a step to another leaf
+  counts 10 um longer;
+- a synchroniser's first stage that would end a chain is moved ahead of the last flip-flop.
+
+The scan ports keep their pins, and each port buffer its place. The first flip-flop of each chain is the latest
+clocked of its chain, so the link from ``scan_in`` (input delay 0 at the mean arrival) keeps a few hold buffers.
 
 Clock tree
 ~~~~~~~~~~

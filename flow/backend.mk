@@ -14,8 +14,18 @@ endef
 .PHONY: cts route eco final views layout
 
 # clock tree
-$(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl flow/mirror.tcl $(BACKEND_TCL)
-	$(call backend_stage,flow/cts.tcl,11_cts)
+$(FLOW_BUILD)/11_tree.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/cts.tcl,11_tree)
+
+# scan chains stitched again on the built tree (flow/scan_restitch.tcl); the chains' record is written with them
+$(FLOW_BUILD)/11_restitched.odb: $(FLOW_BUILD)/11_tree.odb flow/scan_restitch.tcl flow/scan_common.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/scan_restitch.tcl,11_restitch)
+
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/11_restitched.odb
+
+# repair and legalisation on the tree
+$(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/11_restitched.odb flow/cts_repair.tcl flow/mirror.tcl $(BACKEND_TCL)
+	$(call backend_stage,flow/cts_repair.tcl,11_cts)
 	$(call mirror_stage,$(FLOW_BUILD)/11_legal.odb,$@,11_mirror)
 
 cts: $(FLOW_BUILD)/11_cts.odb
@@ -65,7 +75,7 @@ final: $(FINAL_DIR)/attn_tile.gds
 layout: final views
 
 # cell counts per unit and added cells by kind, for each stage database that exists
-CELL_REPORT_STAGES = 10_placed 11_cts 12_groute 13_route 14_eco 15_final
+CELL_REPORT_STAGES = 10_placed 11_tree 11_restitched 11_cts 12_groute 13_route 14_eco 15_final
 .PHONY: cell-report
 cell-report:
 	mkdir -p $(FLOW_BUILD)/reports

@@ -74,7 +74,8 @@ $(FLOW_BUILD)/7_scan.odb: $(FLOW_BUILD)/6_taps.odb flow/scan_replace.tcl
 $(FLOW_BUILD)/8_global.odb: $(FLOW_BUILD)/7_scan.odb flow/global_place.tcl flow/libraries.tcl $(FLOW_SDC)
 	$(call openroad_stage,flow/global_place.tcl,8_global)
 
-$(FLOW_BUILD)/9_stitched.odb: $(FLOW_BUILD)/8_global.odb flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/9_stitched.odb: $(FLOW_BUILD)/8_global.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/libraries.tcl \
+		$(FLOW_SDC)
 	$(call openroad_stage,flow/scan_stitch.tcl,9_stitched)
 
 $(FLOW_BUILD)/10_placed.odb: $(FLOW_BUILD)/9_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl \

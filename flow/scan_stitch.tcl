@@ -2,75 +2,7 @@ read_db $::env(FLOW_BUILD)/8_global.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# the clock port behind a register, through clock gates and buffers
-proc clock_port {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $inverted]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set cell [[$driver getInst] getMaster]
-    if {[string match ICG* [$cell getName]]} {
-      set net [[[$driver getInst] findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$cell getName] -> kind]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-      if {$kind eq "INV" || $kind eq "CKINV"} {
-        set inverted [expr {!$inverted}]
-      }
-    } else {
-      error "clock net [$net getName] is driven by [$cell getName]"
-    }
-  }
-  error "clock net [$net getName] is too deep"
-}
-
-# scan flops by clock domain
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [clock_port [[$inst findITerm CLK] getNet]] port inverted
-  if {$inverted} {
-    error "[$inst getName] takes the falling edge of $port"
-  }
-  dict lappend domains $port $inst
-}
-
-# Synchroniser stages that feed a later stage must not end a chain, so they are collected here.
-set first_stages {}
-foreach module_inst [$block getModInsts] {
-  if {![regexp {^sync_bit($|[_$])} [[$module_inst getMaster] getName]]} continue
-  set stages [[$module_inst getMaster] getInsts]
-  foreach stage $stages {
-    if {![string match SDFH* [[$stage getMaster] getName]]} continue
-    set output [[$stage findITerm QN] getNet]
-    if {$output eq "NULL"} continue
-    set reached {}
-    foreach load [$output getITerms] {
-      set target [$load getInst]
-      lappend reached $target
-      foreach through [$target getITerms] {
-        if {[$through isOutputSignal] && [$through getNet] ne "NULL"} {
-          foreach next [[$through getNet] getITerms] {
-            lappend reached [$next getInst]
-          }
-        }
-      }
-    }
-    foreach other $stages {
-      if {$other ne $stage && [string match SDFH* [[$other getMaster] getName]] && $other in $reached} {
-        lappend first_stages $stage
-      }
-    }
-  }
-}
+source flow/scan_common.tcl
 
 puts "[llength $first_stages] synchroniser stages kept off chain ends"
 
@@ -109,7 +41,8 @@ if {[dict size $domains] != 2} {
   error "scan flops on clocks [dict keys $domains]"
 }
 
-set record [open $::env(FLOW_BUILD)/scan_chains.txt w]
+# the chains as stitched here; flow/scan_restitch.tcl stitches them again once the clock tree is built
+set record [open $::env(FLOW_BUILD)/scan_chains_placed.txt w]
 foreach entry $chains {
   lassign $entry chain clock flops
 

@@ -37,15 +37,17 @@ check-targets-negative: $(CHECKS_ODB) $(SYNTH_NETLIST)
 	grep "^FAIL core aspect ratio" $(TARGETS_BUILD)/negative/check.log
 	grep "^FAIL no M7 shape on a reserved track" $(TARGETS_BUILD)/negative/check.log
 
-# scan shift through every chain of the stitched netlist
+# scan shift through every chain of the stitched netlist, against the record of the chains in that database: those
+# stitched on the clock tree in a routed build, those stitched at placement before the tree
 SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
+SCAN_RECORD ?= $(if $(filter %/15_final.odb,$(CHECKS_ODB)),$(FLOW_BUILD)/scan_chains.txt,$(FLOW_BUILD)/scan_chains_placed.txt)
 SCAN_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 SCAN_SOURCES = sim/scan_shift/scan_shift_tb.sv sim/models/fakeram_256x128.sv
 
 $(SCAN_BUILD)/attn_tile.v: $(CHECKS_ODB) sim/scan_shift/write_netlist.tcl
 	mkdir -p $(SCAN_BUILD)
-	env SCAN_ODB=$(CHECKS_ODB) SCAN_BUILD=$(SCAN_BUILD) SCAN_RECORD=$(FLOW_BUILD)/scan_chains.txt \
+	env SCAN_ODB=$(CHECKS_ODB) SCAN_BUILD=$(SCAN_BUILD) SCAN_RECORD=$(SCAN_RECORD) \
 		$(CHECKS_OPENROAD) sim/scan_shift/write_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 \
 		|| { tail -20 $(SCAN_BUILD)/netlist.log; rm -f $@; exit 1; }
 

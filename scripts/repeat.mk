@@ -3,15 +3,23 @@
 # build; the runs go to build/repeat/STAGE.
 REPEAT_BUILD = build/repeat
 
-.PHONY: repeat-place repeat-cts repeat-groute repeat-route repeat-eco repeat-final repeat-compare-negative
+.PHONY: repeat-place repeat-cts repeat-restitch repeat-cts-repair repeat-groute repeat-route repeat-eco repeat-final repeat-compare-negative
 
 repeat-place: $(FLOW_BUILD)/9_stitched.odb
 	THREADS=$(FLOW_THREADS) OPENROAD_LAUNCH="$(OPENROAD_LAUNCH)" MIRROR_FROM=10_legal.odb bash scripts/repeat_stage.sh \
 		flow/detail_place.tcl 10_placed.odb $(REPEAT_BUILD)/place $<
 
 repeat-cts: $(FLOW_BUILD)/10_placed.odb
+	THREADS=$(BACKEND_THREADS) OPENROAD_LAUNCH="$(OPENROAD_LAUNCH)" bash scripts/repeat_stage.sh \
+		flow/cts.tcl 11_tree.odb $(REPEAT_BUILD)/cts $<
+
+repeat-restitch: $(FLOW_BUILD)/11_tree.odb
+	THREADS=$(BACKEND_THREADS) OPENROAD_LAUNCH="$(OPENROAD_LAUNCH)" bash scripts/repeat_stage.sh \
+		flow/scan_restitch.tcl 11_restitched.odb $(REPEAT_BUILD)/restitch $<
+
+repeat-cts-repair: $(FLOW_BUILD)/11_restitched.odb
 	THREADS=$(BACKEND_THREADS) OPENROAD_LAUNCH="$(OPENROAD_LAUNCH)" MIRROR_FROM=11_legal.odb bash scripts/repeat_stage.sh \
-		flow/cts.tcl 11_cts.odb $(REPEAT_BUILD)/cts $<
+		flow/cts_repair.tcl 11_cts.odb $(REPEAT_BUILD)/cts_repair $<
 
 repeat-groute: $(FLOW_BUILD)/11_cts.odb
 	THREADS=$(BACKEND_THREADS) OPENROAD_LAUNCH="$(OPENROAD_LAUNCH)" bash scripts/repeat_stage.sh flow/global_route.tcl 12_groute.odb \
