@@ -43,7 +43,7 @@ early-ci: $(FLOW_BUILD)/10_placed.odb
 # sign-off command. Every check runs whatever the others gave; the target fails if any of them failed.
 # The run records its figures in runs/signoff.csv, which is committed with the run.
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative four-state four-state-negative \
+OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative scan-record-negative four-state four-state-negative \
 	check-lef check-lef-negative check-liberty check-liberty-negative \
 	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative
 

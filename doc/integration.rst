@@ -26,7 +26,7 @@ file                      content                                               
 ``attn_tile.v``           final netlist without taps and fill                   ``make final``, copied by ``make views``
 ``func.sdc``,             constraints of the functional and scan shift modes    copied from ``constraints/``
 ``shift.sdc``
-``scan_chains.txt``       scan chains with their flip-flops in shift order      ``make place`` (scan stitching), copied
+``scan_chains.txt``       scan chains with their flip-flops in shift order      ``make cts`` (chains stitched on the tree), copied
 ``model/``                reference model, case runner and usage note           copied from ``model/``
 ``liberty_compare.txt``   Liberty arcs against flat timing, see Timing views    ``make check-liberty``
 ========================= ===================================================== ==========================================
@@ -170,8 +170,9 @@ Scan
 There are nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. ``scan_en`` at 1 shifts all of them and
 opens every clock gate. In scan shift both clocks run at 100 MHz. The chains are built from SDFH flip-flops, which have
 only an inverted output, so a chain of odd length inverts its data. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains are stitched by location after global placement, so their lengths and order follow the
-placement. In the placement of the baseline run of commit 1d530fa:
+``scan_out[k]``. The chains are stitched on the built clock tree: each runs from later-clocked to earlier-clocked
+flip-flops, so that shift needs almost no hold buffers (the rule is in the specification, section "Scan chain
+order"). Their lengths are fixed; their order follows the tree and the placement:
 
 ===== ============== ============ =========
 chain clock          flip-flops   inverts

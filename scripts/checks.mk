@@ -10,7 +10,7 @@ CHECKS_IVERILOG = iverilog -g2012
 # the final database once the back end has written it, else the placed one
 CHECKS_ODB ?= $(firstword $(wildcard $(FLOW_BUILD)/15_final.odb) $(FLOW_BUILD)/10_placed.odb)
 
-.PHONY: check-targets check-targets-negative scan-shift scan-shift-negative four-state four-state-negative
+.PHONY: check-targets check-targets-negative scan-shift scan-shift-negative scan-record-negative four-state four-state-negative
 
 # targets that sign-off does not measure
 TARGETS_BUILD = $(CHECKS_BUILD)/targets
@@ -76,6 +76,16 @@ scan-shift-negative: $(SCAN_BUILD)/attn_tile.v $(SCAN_BUILD)/cells.v $(SCAN_SOUR
 		echo "the scan shift passed a flop without scan enable"; exit 1; fi
 	grep "wrong\|^SCAN SHIFT" $(SCAN_BUILD)/negative/shift.log
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_BUILD)/negative/shift.log
+
+# the netlist writer must fail on a record of the chains with two flip-flops of one chain in each other's place
+scan-record-negative: $(SCAN_BUILD)/attn_tile.v tests/checks/swap_scan_record.py
+	mkdir -p $(SCAN_BUILD)/record_negative
+	$(PYTHON) tests/checks/swap_scan_record.py $(SCAN_RECORD) $(SCAN_BUILD)/record_negative/scan_chains.txt
+	if env SCAN_ODB=$(CHECKS_ODB) SCAN_BUILD=$(SCAN_BUILD)/record_negative \
+		SCAN_RECORD=$(SCAN_BUILD)/record_negative/scan_chains.txt $(CHECKS_OPENROAD) sim/scan_shift/write_netlist.tcl \
+		> $(SCAN_BUILD)/record_negative/netlist.log 2>&1; then \
+		echo "the netlist writer passed a record with two flip-flops swapped"; exit 1; fi
+	grep "^FAIL chain 3: the record and the netlist part at flop 99" $(SCAN_BUILD)/record_negative/netlist.log
 
 # four-state simulation of the RTL
 FOUR_BUILD = $(CHECKS_BUILD)/four_state

@@ -84,6 +84,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
       break
     }
     dict set seen [$element getName] 1
+    dict lappend traced_flops $chain [$element getName]
     set output [$element findITerm QN]
     if {$output eq "NULL"} {
       set output [$element findITerm Q]
@@ -107,24 +108,48 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 close $record
 
-# the stitcher's own record, where there is one, must agree
-if {[info exists ::env(SCAN_RECORD)] && [file exists $::env(SCAN_RECORD)]} {
+# The stitcher's record, which the tile hands over, must list the chains as traced here: each chain's flip-flops in
+# shift order. Without a record the check fails.
+if {![info exists ::env(SCAN_RECORD)] || ![file exists $::env(SCAN_RECORD)]} {
+  puts "FAIL no record of the scan chains (SCAN_RECORD)"
+  incr failures
+} else {
   set stitched [open $::env(SCAN_RECORD)]
-  set traced [open $build/chains.txt]
-  set expected {}
-  while {[gets $traced line] >= 0} {
-    dict set expected [lindex $line 1] [lindex $line 3]
-  }
-  close $traced
+  set recorded {}
+  set chain ""
   while {[gets $stitched line] >= 0} {
     if {[regexp {^chain ([0-9]+) clock \S+ length ([0-9]+)} $line -> chain length]} {
-      if {![dict exists $expected $chain] || [dict get $expected $chain] != $length} {
-        puts "FAIL chain $chain: the stitch record gives $length flops"
-        incr failures
-      }
+      dict set recorded $chain {}
+      dict set recorded_length $chain $length
+    } elseif {$chain ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      dict lappend recorded $chain $name
+    } elseif {[string trim $line] ne ""} {
+      puts "FAIL unparsed line in the scan chain record: $line"
+      incr failures
     }
   }
   close $stitched
+  for {set chain 0} {$chain < 9} {incr chain} {
+    if {![dict exists $recorded $chain]} {
+      puts "FAIL chain $chain is not in the record"
+      incr failures
+      continue
+    }
+    set listed [dict get $recorded $chain]
+    set found [expr {[dict exists $traced_flops $chain] ? [dict get $traced_flops $chain] : {}}]
+    if {[llength $listed] != [dict get $recorded_length $chain]} {
+      puts "FAIL chain $chain: the record's header gives [dict get $recorded_length $chain] flops and lists [llength $listed]"
+      incr failures
+    }
+    if {$listed ne $found} {
+      for {set index 0} {$index < [llength $listed] && [lindex $listed $index] eq [lindex $found $index]} {incr index} {}
+      puts "FAIL chain $chain: the record and the netlist part at flop $index:\
+        [lindex $listed $index] in the record, [lindex $found $index] traced"
+      incr failures
+    } else {
+      puts "chain $chain: the record lists the [llength $found] flops in the traced order"
+    }
+  }
 }
 
 set file [open $build/chains.args w]
