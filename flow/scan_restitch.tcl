@@ -208,6 +208,7 @@ proc chain_from_port {chain} {
   set net [[$::block findBTerm scan_in\[$chain\]] getNet]
   set flops {}
   set head_stages {}
+  set link_stages {}
   while {1} {
     set found [next_scan_loads $net]
     if {[llength $found] != 1} {
@@ -218,10 +219,12 @@ proc chain_from_port {chain} {
       if {[$element getName] ne "scan_out\[$chain\]"} {
         error "chain $chain ends at [$element getName]"
       }
-      return [list $flops $head_stages $stages]
+      return [list $flops $head_stages $stages $link_stages]
     }
     if {![llength $flops]} {
       set head_stages $stages
+    } else {
+      lappend link_stages {*}$stages
     }
     lappend flops $element
     set net [[$element findITerm QN] getNet]
@@ -251,11 +254,15 @@ proc scan_only {inst} {
 }
 
 set old_chains {}
-set kept_stages {}
+set old_stages {}
 for {set chain 0} {$chain < 9} {incr chain} {
-  lassign [chain_from_port $chain] flops head_stages tail_stages
+  lassign [chain_from_port $chain] flops head_stages tail_stages link_stages
   lappend old_chains $flops
-  lappend kept_stages {*}$head_stages {*}$tail_stages
+  foreach inst $link_stages {
+    if {[scan_only $inst]} {
+      dict set old_stages $inst 1
+    }
+  }
   set first [lindex $flops 0]
   dict set heads $chain [[$first findITerm SI] getNet]
   if {[llength $tail_stages]} {
@@ -399,17 +406,25 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 
 # ---- stitch
-# every SI comes off its net; buffers and inverters that served only scan links are removed
-set old_stages {}
-foreach inst [$block getInsts] {
-  if {[is_stage_cell $inst] && [scan_only $inst]} {
-    lappend old_stages $inst
+# every SI comes off its net; the buffers and inverters between two flip-flops of a chain that served only scan
+# links are removed. The port buffers, before the first and after the last flip-flop, stay; so does any other cell,
+# such as a buffer that drives nothing (a tie cell's only load, whose removal would leave a net of one pin that the
+# router refuses).
+# nets of one pin, which the router refuses, must not be made here
+proc lone_pin_nets {} {
+  set lone {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      lappend lone [$net getName]
+    }
   }
+  return $lone
 }
+set lone_before [lone_pin_nets]
+
 set removed 0
-foreach inst $old_stages {
-  # the port buffers, before the first and after the last flop, stay
-  if {$inst in $kept_stages} continue
+foreach inst [dict keys $old_stages] {
   set output_net [[$inst getFirstOutput] getNet]
   foreach iterm [$output_net getITerms] {
     $iterm disconnect
@@ -466,6 +481,11 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
     incr dropped
   }
+}
+
+set lone_after [lone_pin_nets]
+if {[llength $lone_after] > [llength $lone_before]} {
+  error "the stitching left nets of one pin: [lrange $lone_after 0 20]"
 }
 
 puts [format "links against the rule: %d; link length %.0f um before, %.0f um after; %d scan-only nets dropped" \
