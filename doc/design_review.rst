@@ -51,14 +51,14 @@ S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
 
-.. [1] The bench runs pass. In the sign-off run of release-1.1 the port budgets are the specification's (the sdc
-   check passes), no port path misses setup or hold, and the port registers lie within 34.4 ps of the mean clock
-   arrival (limit 41.65 ps; runs/release_1_1.rst).
-.. [2] Placed cells 53,004 against 51,000 in release-1.1 (46,796 after placement, 52,520 after the tree); by kind
+.. [1] The bench runs pass. In the sign-off run of rel-442d859 (release 1.1) the port budgets are the
+   specification's (the sdc check passes), no port path misses setup or hold, and the port registers lie within
+   34.2 ps of the mean clock arrival (limit 41.65 ps; runs/release_1_1.rst).
+.. [2] Placed cells 53,006 against 51,000 in rel-442d859 (46,796 after placement, 52,520 after the tree); by kind
    of added cell (``make cell-report`` on that build): 4,650 hold buffers, 1,401 clock cells, 484 port buffers, 328
-   scan enable buffers, 729 repair buffers. The first full pass had 52,679.
+   scan enable buffers, 731 repair buffers. The first full pass had 52,679.
 .. [3] On the routed database of the first full pass, 0 of 3,261 M7 shapes lie on a reserved track.
-.. [4] The bench run passes. In release-1.1 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
+.. [4] The bench run passes. In rel-442d859 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
    the sign-off command's hold at FF is met everywhere (+3.1 ps, runs/release_1_1.rst).
 .. [5] ``make sync-random`` passes four seeds of 120 heads each on the frozen RTL, and the ``status`` run passes
    with its 40 heads. ``make sync-random-negative`` runs the same sequence on a copy of the ring node in which pending

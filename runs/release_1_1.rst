@@ -19,6 +19,9 @@ release-1.1       ``make signoff`` from a clean clone of the release commit 1750
 release-1.1-b     a second build of 1750f7c from a clean clone, compared with release-1.1 stage by stage
 elec-probe        the electrical group alone on release-1.1's final database, with an ``--out`` of its own
 grt-fix           the global route stage of 8a1080a run alone on release-1.1's tree database
+rel-442d859       ``make signoff`` from a clean clone of commit 442d859 (the flow of 1750f7c with the slew passes of
+                  8a1080a), then ``--release`` and the drc group with four other seeds on its build: the release
+rel-442d859-b     a second build of 442d859 from a clean clone, compared with rel-442d859 stage by stage
 ================= ===================================================================================================
 
 Own checks with a linked build folder
@@ -304,3 +307,93 @@ in each (a reading of the command's output, not a figure that the command prints
 Most windows left out lie over the SRAM columns (columns 1 to 9, rows 0 to 8 and 11 to 19), where the SRAMs are black
 boxes and only the routing above them is drawn; the rest are scattered over the logic. No window was found with a
 marker.
+
+rel-442d859: the release
+------------------------
+
+Commit 442d859 holds the flow of 1750f7c and one change to it, commit 8a1080a: the global route stage repairs slew
+and capacitance once more on its final routes, until none is left or for three passes. ``make signoff`` from a clean
+clone of 442d859, ``build/`` a symbolic link to an empty folder, 8 threads. It exited 0 after 1 h 42 min (6,126 s:
+synthesis 2.1 min, floorplan and placement 2.2, tree 4.4, global route 11.3, detailed route 51.3 at 21.4 GB, ECO
+2.0, final and GDS 1.6, views 1.7, own checks and sign-off 25.5). Its stage databases up to ``10_placed.odb`` are
+byte-equal to those of the release 1.2 build (runs/release_1_2.rst), whose flow differs from the tree stage on.
+
+The stages, from the flow's own reports::
+
+    11_cts:          setup WNS 9.5 ps at SS, hold 5.9 ps at FF, 52520 cells
+    12_groute:       setup WNS 20.4 ps at SS, hold 6.0 ps at FF, 53006 cells
+    12_groute final pass 1: 2 slew and 0 capacitance violations   (repaired and routed again)
+    12_groute final pass 2: 0 slew and 0 capacitance violations
+    13_route:        0 router markers
+    13_route:        setup WNS -2.2 TNS -2.2 ps at SS, hold 1.7 ps at FF
+    14_eco port trim: 415 port registers of clk, worst 46.0 ps from the mean, 13 outside 35.0 ps
+    14_eco port trim: round 2 swapped 1 buffers, worst 32.4 ps, 0 outside
+    14_eco: 2 port clock, 0 slew, 1 setup and 9 hold swaps; setup 3.2 ps, hold 3.1 ps, 0 slew violations
+    15_final:        setup WNS 3.2 ps at SS, hold 3.1 ps at FF, 53006 cells
+    15_final:        clk arrival at 6074 register pins 318.2 to 379.4 ps, mean 337.7, spread 61.1
+
+Own checks, all 15 with ``build/`` a link: every one passed, and each ``-negative`` check saw its bad input fail.
+The core clock skew of the own check was 61.1 ps at SS and 57.1 ps at FF.
+
+The sign-off command (``signoff run signoff/attn_tile.toml -j 8 --record``), 28 groups passed::
+
+    PASS  electrical   13 of 13 items passed
+            slew/func/SS: 0 pins over; worst g_lane[0].u_lane/u_mul/_10303_/A2 0.2988 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+            setup/func/SS: 0.003176 ns, g_lane[0].u_lane/left_word[115]$_DFF_P_/QN to
+              g_lane[0].u_lane/u_mul/product[542]$_DFF_P_/D
+            hold/func/FF: 0.003112 ns, u_norm/g_scale[1].magnitude[6]$_DFF_P_/QN to
+              g_lane[0].u_lane/u_acc/read_value[122]$_DFF_P_/SI
+            hold/func/SS: 0.009737 ns
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/FF/clk: 0.034221 ns (at most 0.04165); 0 of 414 port registers over
+            slew/func/TT: 42.387 ps (at most 60); 0 of 6134 pins over
+    PASS  power        total 58.04 mW on the run test=workload, mode func, corner TT
+    PASS  ir           drop/VDD 1.2149 % (at most 3); drop/VSS 0.97114 %
+    PASS  routing      0 violations, 0 of 53572 signal nets open, 0 shorts
+    PASS  drc          3 of 3 items passed (28397 markers in 15 rules that stock blocks break, not judged)
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.003176 hold_slack_ns=0.003112 power_mw=58.042 wire_length_um=4.2817e+05
+      clock_skew_ns=0.053828 port_skew_ns=0.034221
+
+The power figure is at TT, the command's power corner; earlier records that called it a figure at SS were wrong about
+the corner (the figure itself was the command's).
+
+``signoff run signoff/attn_tile.toml --release -j 4 --out build/signoff/release`` on the same build::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is signed off.
+
+**DRC windows.** On the same build the drc group was run again alone with ``--seed`` 1, 2, 3 and 4, each with its own
+``--out`` (``build/signoff/drc_seed_N``, ``-j 2``, 17 to 18 min each). Each passed: 0 markers outside the 15 to 17
+rules that stock blocks break (26,663 to 29,773 such markers a run, not judged). The ``--release`` run drew the same
+windows as the run inside ``make signoff``. The windows were read off the window GDS files as in release-1.1, by the
+median centre of the shapes of the fullest layer in each (a reading of the command's output, not a figure that the
+command prints). Over the five draws, 155 of the 320 windows were checked and 165 were not::
+
+    row  column 0 to 15 (west to east); # checked, . not checked
+    19   ....#...#.##....
+    18   .......#..#####.
+    17   #..#....#.#####.
+    16   ..........######
+    15   ..........######
+    14   .......#..######
+    13   ##......#.#####.
+    12   ##...#....######
+    11   ##..#......####.
+    10   ###############.
+     9   ################
+     8   ##..#.....######
+     7   ....#..##...####
+     6   .#....#....#####
+     5   ##.#......##.###
+     4   #..#......######
+     3   ##........######
+     2   .#.#......###.#.
+     1   #..........###..
+     0   ....##.#...###..
+
+As in release-1.1, most windows left out lie over the SRAM columns (columns 1 to 9, rows 0 to 8 and 11 to 19); the
+rest are scattered over the logic. No window was found with a marker.

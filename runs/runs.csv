@@ -19,3 +19,4 @@ rep-b,6c959c3,2026-12-21,clock tree (make cts; equal to rep-a up to placement; 3
 rel-58399fe,58399fe,2026-12-21,global route (stopped: two builds' tree databases differed in 3 orientations),1,52520 (tree),145.9 x 189.3,,,,,,,release_1_1.rst
 release-1.1,1750f7c,2026-12-21,sign-off (make signoff from a clean clone; 15 own checks pass; SIGNOFF FAIL on the slew of one pin),1,53004 + taps and fill,145.9 x 189.3,57.2,+3.6,0,+3.1 (FF); +8.9 (SS),0,0 router and 0 DRC markers,release_1_1.rst
 release-1.1-b,1750f7c,2026-12-21,hand-off views (make layout from a clean clone; equal to release-1.1 at every stage),1,53004 + taps and fill,145.9 x 189.3,57.2,+3.6,0,+3.1 (FF),0,0 router markers,release_1_1.rst
+rel-442d859,442d859,2026-12-21,sign-off (make signoff from a clean clone; 15 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS),1,53006 + taps and fill,145.9 x 189.3,57.2,+3.2,0,+3.1 (FF); +9.7 (SS),0,0 router and 0 DRC markers,release_1_1.rst

@@ -7,67 +7,69 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run release-1.1 (layout of commit 1750f7c, from a clean clone): signal wires on M2 (blue), M3
+The routed tile of run rel-442d859 (layout of commit 442d859, from a clean clone): signal wires on M2 (blue), M3
 (green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with
 their pins facing east. No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps on M8 and
 M9 are not drawn. Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the run's GDS.
 
-**Status: SIGNOFF FAIL, on one pin's slew.** `make signoff` of run release-1.1, from a clean clone of commit 1750f7c
-with `build/` a symbolic link (runs/release_1_1.rst), routed the full-size tile with no router or DRC marker, and
-every one of the 15 own checks passed with its bad input. The sign-off command gave **SIGNOFF FAIL**: 27 groups
-passed and electrical failed, on one pin: `u_kv/_1607_/A1` at 348.9 ps of slew at SS against Liberty's 320 ps, in
-both modes. `make signoff` exited non-zero. The net is a two-pin net in the strip west of the SRAMs that the last
-incremental route of the global route stage detoured to 33 fF; its SLVT driver has no faster flavour, so the ECO
-stage's threshold voltage swaps could not mend it. Commit 8a1080a and later repair slew once more on the final
-global routes (a global route trial cleared both of its misses there), but no run of that flow has been routed or
-signed off. The RTL is frozen at commit c9918b8 (see below).
+**Status: release 1.1 is signed off (SIGNOFF PASS).** `make signoff` of run rel-442d859, from a clean clone of
+commit 442d859 with `build/` a symbolic link to an empty folder, on 8 threads, exited 0 in 1 h 42 min: every one of
+the 15 own checks passed with its bad input, and the sign-off command gave **SIGNOFF PASS** (28 groups passed).
+`signoff run signoff/attn_tile.toml --release` on that build gave **SIGNOFF PASS** (29 groups passed). The drc group
+passed with four other seeds as well (runs/release_1_1.rst). The RTL is frozen at commit c9918b8 (see below).
 
-The earlier SIGNOFF PASS of run closure-pass-6 (runs/closure_pass_3.rst) stands as it was recorded: a build made in
-three steps in one clone, not a clean run.
+The earlier runs stand as they were recorded: release-1.1 of commit 1750f7c (SIGNOFF FAIL on one pin's slew,
+runs/release_1_1.rst) and closure-pass-6 (SIGNOFF PASS from a build made in three steps in one clone,
+runs/closure_pass_3.rst).
 
 ## Targets and results
 
-Figures from run release-1.1 (runs/release_1_1.rst): the layout of commit 1750f7c from a clean clone, and the sign-off
-command's run inside its `make signoff`, unless the row names another source. Timing through the SRAMs, power and IR
-drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
+Figures from run rel-442d859 (runs/release_1_1.rst): the layout of commit 442d859 from a clean clone, and the
+sign-off command's run inside its `make signoff`, unless the row names another source. Timing through the SRAMs,
+power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +3.6 ps (sign-off); +20.4 ps at global route, -7.2 ps after routing, +3.6 ps after the ECO stage's threshold voltage swaps | release-1.1 |
-| hold at FF, 8 ps uncertainty | no negative slack | +3.1 ps at FF, +8.9 ps at SS (sign-off); the flow's own reports read +3.1 and +8.9 ps | release-1.1 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | release-1.1 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 34.4 ps of the mean clock arrival (the command's limit 41.65 ps) | release-1.1 |
-| core-domain skew | 80 ps | 58.8 ps at SS, 57.0 ps at FF (own check on extracted parasitics); 53.8 ps by the command | release-1.1 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 41.7 ps; **one signal pin over Liberty's limit** (`u_kv/_1607_/A1`, 348.9 ps against 320 ps at SS) | release-1.1 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | release-1.1 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | release-1.1 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,633 M7 shapes) | release-1.1 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.20% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at SS (estimates) | release-1.1 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes | release-1.1 |
-| size | about 51,000 placed cells | 53,004 placed cells (46,796 after placement; 4,650 hold buffers, 1,401 clock cells, 484 port buffers, 328 scan enable buffers, 729 repair buffers), 45,351 from synthesis | release-1.1 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | release-1.1 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | release-1.1 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +3.2 ps (sign-off); +20.4 ps at global route, -2.2 ps after routing, +3.2 ps after the ECO stage's threshold voltage swaps | rel-442d859 |
+| hold at FF, 8 ps uncertainty | no negative slack | +3.1 ps at FF, +9.7 ps at SS (sign-off); the flow's own reports read +3.1 and +9.7 ps | rel-442d859 |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-442d859 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 34.2 ps of the mean clock arrival (the command's limit 41.65 ps) | rel-442d859 |
+| core-domain skew | 80 ps | 61.1 ps at SS, 57.1 ps at FF (own check on extracted parasitics); 53.8 ps by the command | rel-442d859 |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 42.4 ps; signal pins at most 298.8 ps against 320 ps at SS, none over | rel-442d859 |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | rel-442d859 |
+| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-442d859 |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,552 M7 shapes) | rel-442d859 |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.21% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at TT, the command's power corner (estimates) | rel-442d859 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows a run (155 of them over five draws); LVS passes | rel-442d859 |
+| size | about 51,000 placed cells | 53,006 placed cells (46,796 after placement; 4,650 hold buffers, 2,881 of them on scan links, 1,401 clock cells, 484 port buffers, 328 scan enable buffers, 731 repair buffers), 45,351 from synthesis | rel-442d859 |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-442d859 |
+| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-442d859 |
 
 ## Release 1.1
 
-Release 1.1 is run release-1.1: `make signoff` from a clean clone of commit 1750f7c, with `build/` a symbolic link to
-an empty folder, in 3 h 45 min on 8 threads. It is **not signed off**: the sign-off command gave SIGNOFF FAIL on the
-slew of one pin (above); `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF FAIL on the same
-item (28 groups passed). The drc group, run again with four other seeds, passed each time; the five draws checked
-155 of the die's 320 windows (runs/release_1_1.rst lists which). A second build of 1750f7c from a clean clone
-(release-1.1-b) was equal to it, database by database.
+Release 1.1 is commit 442d859, run rel-442d859: `make signoff` from a clean clone with `build/` a symbolic link to an
+empty folder, in 1 h 42 min on 8 threads (detailed route 51 min). It is **signed off**: SIGNOFF PASS in
+`make signoff`, and `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups
+passed). The drc group, run again with four other seeds, passed each time; the five draws checked 155 of
+the die's 320 windows (runs/release_1_1.rst lists which).
+
+A second build of 442d859 from a clean clone (rel-442d859-b) is being compared with it stage by stage; until that is
+recorded, the repeat of this flow is shown by the two builds of 1750f7c, whose flow differs only in the global route
+stage's last slew passes, and which were equal at every stage (runs/release_1_1.rst).
 
 What changed from release 1.0 (commit 648bae8):
 - the ECO stage trims the clock of port registers far from the mean arrival, and keeps 8 ps of hold at SS too;
-- the global route stage repairs slew and capacitance at the start of each of three timing rounds, and setup once
-  more after them;
+- the global route stage repairs slew and capacitance at the start of each of three timing rounds, setup once more
+  after them, and then slew and capacitance again on the final routes (commit 8a1080a); the first clean run of the
+  release flow without that last pass (release-1.1, commit 1750f7c) failed sign-off on one pin's slew, detoured by
+  the last incremental route;
 - the own checks that patch the ring node run with `build/` a symbolic link;
 - the flow repeats: every openroad stage runs with address randomization off, and the mirroring of the placement and
   of the tree runs in a process of its own; two builds of 1750f7c from clean clones gave byte-equal databases at
   every stage, equal netlists, parasitics (but their date lines), views and GDS (runs/release_1_1.rst);
 - every stage reads its port budgets on the parasitics that it times on, so the flow's port timing matches
-  sign-off's: ring input hold at FF read +4.3 ps in the flow and +4.6 ps by the command, where the flow before
-  commit 58399fe read it about 6 ps worse than the command;
+  sign-off's: ring input hold at FF read +4.3 ps in the flow and +4.6 ps by the command in release-1.1, where the
+  flow before commit 58399fe read it about 6 ps worse than the command;
 - the ECO stage's figures come from a path search.
 
 ## Release 1.0
@@ -98,7 +100,9 @@ report, a review or a failing test. At 52% starting utilization the outline is a
     make bench-cases-negative
                        # the bench's checks of where requests meet, each run with its expected outcome turned
                        # around (+break=NAME), must fail
-    make route         # clock tree, global and detailed routing (build/flow/13_route.odb)
+    make cts           # clock tree (11_tree.odb), scan chains stitched again on the tree (11_restitched.odb,
+                       # scan_chains.txt), then hold and setup repair (11_cts.odb)
+    make route         # the clock tree stages, global and detailed routing (build/flow/13_route.odb)
     make eco           # on the routed tile's extracted parasitics, by threshold voltage swaps that need no
                        # routing: the clock of port registers far from the mean arrival, slew, setup and hold
     make layout        # the above, fill, GDS and the hand-off views in build/views: GDS, LEF, Liberty and SPEF
@@ -106,11 +110,17 @@ report, a review or a failing test. At 52% starting utilization the outline is a
     make check-lef check-liberty
                        # the abstract against the floorplan, and the Liberty arcs against flat timing
     make signoff       # the layout, the own checks with their bad inputs, and signoff run --record
-    make cell-report   # cells per unit and added cells by kind, for each stage database
+    make cell-report   # cells per unit and added cells by kind, with hold buffers by the pin that they end
+                       # on, for each stage database
+    make congestion-map
+                       # routed track use per tile of the final DEF, the die and the strip west of the SRAMs
+    scripts/power_by_kind.py A=INSTANCES_TSV B=INSTANCES_TSV
+                       # power of one or two sign-off runs by kind of cell, from power/instances.tsv
     make route-correlation
                        # setup and hold slack of the routed tile against its global-route estimate
     make repeat-cts    # the clock tree stage run twice from build/flow/10_placed.odb and compared step by step
-                       # (also repeat-place, repeat-groute, repeat-route, repeat-eco, repeat-final)
+                       # (also repeat-place, repeat-restitch, repeat-cts-repair, repeat-groute, repeat-route,
+                       # repeat-eco, repeat-final)
     make repeat-compare-negative
                        # the comparison must fail on a moved cell and on a cut-off DEF
     scripts/compare_builds.sh BUILD_A BUILD_B
@@ -137,22 +147,19 @@ address randomization off.
 
 ## Open items
 
-- **Release 1.1 is not signed off.** Sign-off failed on the slew of `u_kv/_1607_/A1` (348.9 ps against 320 ps at
-  SS), a two-pin net that the last incremental global route detoured in the strip west of the SRAMs. Commit 8a1080a
-  repairs slew on the final global routes; on release-1.1's tree database it cleared the stage's two slew misses
-  with setup unchanged (+20.4 ps), but that flow has not been routed, and a clean `make signoff` of it, with
-  `--release`, is the next step.
 - Global route still predicts routed setup 20 to 30 ps too well on a few long nets of the multiplier array and the
   normalizer (release-1.1: +20.4 ps at global route, -7.2 ps after routing). The cause is in the parasitic model:
   the extractor, the sign-off command's too, makes a long straight run on one layer one resistor with its
   capacitance at the far end, where the estimate spreads it along the wire, so such runs read up to twice their
   estimated wire delay; the router follows the guides within a few per cent (runs/closure_pass_3.rst). A uniform
   resistance factor in the estimate was tried and rejected. The 20 ps margin at global route and the ECO stage
-  cover the difference; the estimate itself is not fixed.
+  cover the difference (rel-442d859: +20.4 ps at global route, -2.2 ps after routing); the estimate itself is not
+  fixed.
 - The 14 um strip between the west edge and the first SRAM column holds the load ports' input and hold buffers and
   part of the K/V broadcast's SRAM read logic. Incremental global routes detour nets there to four or five times
-  their length: slew misses of up to 524 ps in two earlier runs, and the miss that failed release-1.1. The crowding
-  itself, a floorplan matter, is not changed.
+  their length: slew misses of up to 524 ps in two earlier runs, and the miss that failed release-1.1. Since commit
+  8a1080a the global route stage repairs slew on its final routes, and rel-442d859 routed with no pin over its limit
+  (worst 298.8 ps against 320 ps); the crowding itself, a floorplan matter, is not changed.
 - The ECO stage repairs by threshold voltage alone. Buffer repair with incremental routing stopped twice on two scan
   pins that the router found without access (DRT-1231), and a driver that is already SLVT cannot be helped.
 - A flow session with both corners loaded times the ports from one reference register for both corners, the one
