@@ -88,6 +88,12 @@ cell-report:
 	done
 
 # picture of the routed layout, from the GDS
+# routed track use per tile of the final DEF, the whole die and the strip west of the SRAMs
+.PHONY: congestion-map
+congestion-map: $(FINAL_DIR)/attn_tile.def flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py $(FINAL_DIR)/attn_tile.def $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		$(FLOW_BUILD)/congestion | tee $(FLOW_BUILD)/congestion.txt
+
 .PHONY: layout-picture
 layout-picture: $(FINAL_DIR)/attn_tile.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(FINAL_DIR)/attn_tile.gds $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
