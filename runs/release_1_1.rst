@@ -397,3 +397,29 @@ command prints). Over the five draws, 155 of the 320 windows were checked and 16
 
 As in release-1.1, most windows left out lie over the SRAM columns (columns 1 to 9, rows 0 to 8 and 11 to 19); the
 rest are scattered over the logic. No window was found with a marker.
+
+**rel-442d859 against rel-442d859-b.** A second build of 442d859 from a clean clone (``make build/flow/12_groute.odb``,
+then ``make layout`` once no other detailed route was running, since two would not have fitted in memory together).
+Its detailed route took 53.9 min, sharing the machine with the release 1.2 runs. ``scripts/compare_builds.sh`` over
+the two build folders (exit 0)::
+
+    EQUAL flow/synth/attn_tile.v                     EQUAL flow/13_route.odb
+    EQUAL flow/2_floorplan.odb                       EQUAL flow/13_route.spef (but its *DATE line)
+    EQUAL flow/3_macros.odb                          EQUAL flow/14_eco.odb
+    EQUAL flow/4_pins.odb                            EQUAL flow/15_final.odb
+    EQUAL flow/5_grid.odb                            EQUAL flow/final/attn_tile.def
+    EQUAL flow/6_taps.odb                            EQUAL flow/final/attn_tile.v
+    EQUAL flow/7_scan.odb                            EQUAL flow/final/attn_tile.spef (but its *DATE line)
+    EQUAL flow/8_global.odb                          EQUAL flow/final/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL flow/9_stitched.odb                        EQUAL views/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL flow/10_legal.odb                          EQUAL views/attn_tile.lef
+    EQUAL flow/10_placed.odb                         EQUAL views/attn_tile.v
+    EQUAL flow/scan_chains.txt                       EQUAL views/attn_tile_SS.lib
+    EQUAL flow/11_legal.odb                          EQUAL views/attn_tile_FF.lib
+    EQUAL flow/11_cts.odb                            EQUAL views/attn_tile_SS.spef (but its *DATE line)
+    EQUAL flow/12_groute.odb                         EQUAL views/attn_tile_FF.spef (but its *DATE line)
+    30 files compared
+    BUILDS EQUAL
+
+The release commit rebuilds database for database. What the release-1.1 section says of the mirroring holds here too:
+it repeats because its process lays the nets out in memory the same way each time.
