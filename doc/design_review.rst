@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete
 cases through it. A second round of cases on the plan followed (rows S1 to S5). Every row below gives the failing case,
 its severity, what was done, and the test or run that covers it. The result column says what that test showed on the
-design as it stands, in the first full pass of commit 8235c10 (runs/first_full_pass.rst), whose sign-off run also
-ran the bench, the gate-level simulation and the mutants.
+design as it stands, in run rel-15b8a6c of release 1.2 (runs/release_1_2.rst), whose ``make signoff`` ran the own
+checks and the sign-off command with the bench, the gate-level simulation and the mutants. The rows were first
+tested in the first full pass of commit 8235c10 (runs/first_full_pass.rst).
 
 ===== ============================================ ========= ================================================ ================================== ==========
 id    failing case                                 severity  fix                                              covered by                         result
@@ -31,9 +32,9 @@ R6    value work first in a period makes every     serious   score work first; V
       cycles for 64 x 64                                                                                      of ``workload``
 R7    a ``LANES`` other than 2 breaks the locked   serious   ``LANES`` = 3 needs a seventh SRAM and a new     cell counts and the ``LANES``      one lane
       cycle goal and the macro count                         floorplan; any change re-locks the cycle goal    decision in runs/
-R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   52,991 [2]_
+R8    the ``cells`` ceiling is twice the plan      minor     none: it bounds synthesis noise; the plan is     placed cells in the README table   50,156 [2]_
                                                              held by placed cells against 51,000
-R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   52,921 [2]_
+R9    repair, tree and hold cells are missing      minor     5,000 for gates, tree, scan hold and port        placed and routed cell counts in   50,156 [2]_
       from the size estimate                                 buffers and 4,000 for SRAM hold buffers          runs/
 S1    a core reset during the start handshake      serious   pending clears when core in reset drops the      bench run ``core_reset`` (short    pass
       leaves pending stuck, or a short core reset            request; the core's reset and in-reset bit are   reset right after ``START``)
@@ -51,15 +52,16 @@ S5    the outcome of a load during a run is not    minor     ``ld_ready`` is low
                                                              writes before the first read
 ===== ============================================ ========= ================================================ ================================== ==========
 
-.. [1] The bench runs pass. In the sign-off run of rel-442d859 (release 1.1) the port budgets are the
+.. [1] The bench runs pass. In the sign-off run of rel-15b8a6c (release 1.2) the port budgets are the
    specification's (the sdc check passes), no port path misses setup or hold, and the port registers lie within
-   34.2 ps of the mean clock arrival (limit 41.65 ps; runs/release_1_1.rst).
-.. [2] Placed cells 53,006 against 51,000 in rel-442d859 (46,796 after placement, 52,520 after the tree); by kind
-   of added cell (``make cell-report`` on that build): 4,650 hold buffers, 1,401 clock cells, 484 port buffers, 328
-   scan enable buffers, 731 repair buffers. The first full pass had 52,679.
+   31.6 ps of the mean clock arrival (limit 41.65 ps; runs/release_1_2.rst).
+.. [2] Placed cells 50,156 against 51,000 in rel-15b8a6c (46,796 after placement, 49,956 after the tree stages); by
+   kind of added cell (``make cell-report`` on that build): 1,840 hold buffers, 58 of them on scan links, 1,401 clock
+   cells, 484 port buffers, 328 scan enable buffers, 691 repair buffers. Release 1.1 (rel-442d859) had 53,006, with
+   2,881 hold buffers on scan links; the first full pass had 52,679.
 .. [3] On the routed database of the first full pass, 0 of 3,261 M7 shapes lie on a reserved track.
-.. [4] The bench run passes. In rel-442d859 the SRAM inputs carry 107 hold buffers, one on each of 107 pins, and
-   the sign-off command's hold at FF is met everywhere (+3.1 ps, runs/release_1_1.rst).
+.. [4] The bench run passes. In rel-15b8a6c the SRAM inputs carry 102 hold buffers, one on each of 102 pins, and
+   the sign-off command's hold at FF is met everywhere (+3.6 ps, runs/release_1_2.rst).
 .. [5] ``make sync-random`` passes four seeds of 120 heads each on the frozen RTL, and the ``status`` run passes
    with its 40 heads. ``make sync-random-negative`` runs the same sequence on a copy of the ring node in which pending
    stops counting as busy once the acknowledge is seen, and the acknowledge itself does not count. Three ring cycles

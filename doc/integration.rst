@@ -65,9 +65,9 @@ without derates (as the views are made) and with the SDC's derates, and writes `
 which lists every arc. The check fails when an arc exists on one side only, when a file can't be read, or when an
 arc of a view differs from the flat timing without derates by more than its tolerance: 0.5 ps on setup and hold,
 and 5 ps on clock to output. The output arcs are tables over the external load that leave out the load of the port's
-own net inside the tile, which makes them up to 4.1 ps early.
+own net inside the tile, which makes them up to 4.3 ps early.
 
-The figures of run rel-442d859 (layout of commit 442d859, release 1.1) cover 312 inputs
+The figures of run rel-15b8a6c (layout of commit 15b8a6c, release 1.2) cover 312 inputs
 with setup arcs, 310 with hold arcs and 173 outputs, each at a rising and a falling transition. The difference
 columns give the largest distance between a view and the flat timing without derates, the optimism columns the
 largest amount by which a view is easier than the flat timing with the SDC's derates, and the last column how far
@@ -79,8 +79,8 @@ corner clk insertion  difference, difference, optimism,  optimism,  optimism,  e
                       hold (ps)   output (ps)                       output
                                                                     (ps)
 ====== ============== =========== =========== ========== ========== ========== ============
-SS     269.6 to 337.4 0.01        4.11        28.7       28.9       31.3       50.4
-FF     156.8 to 216.0 0.01        2.77        17.1       17.2       18.8       28.6
+SS     270.0 to 335.5 0.01        4.32        29.7       29.9       32.2       51.0
+FF     156.0 to 214.7 0.01        2.91        16.8       17.0       19.4       28.7
 ====== ============== =========== =========== ========== ========== ========== ============
 
 Clocks and resets
@@ -160,8 +160,8 @@ VDD    7.560, 32.136, 56.712, 81.288, 105.864, 130.440
 
 The static drop inside the tile is held to 3% of the supply on each rail at the workload's power, counting 3 mW for each
 SRAM. The chip's own grid adds its drop above the tile's M9 pins, so the chip's budget for a tile is the tile's 3% plus
-the share that the chip keeps for itself. In rel-442d859 (release 1.1) the tile drew 58.0 mW over the workload at TT,
-the sign-off command's power corner, and its own drop was 1.21% on VDD and 0.97% on VSS with the supply held ideal at its M9 pins, about two fifths of the 3% (both
+the share that the chip keeps for itself. In rel-15b8a6c (release 1.2) the tile drew 57.9 mW over the workload at TT,
+the sign-off command's power corner, and its own drop was 1.22% on VDD and 0.97% on VSS with the supply held ideal at its M9 pins, about two fifths of the 3% (both
 estimates, resting on the SRAMs' stated 3 mW).
 
 Scan

@@ -63,7 +63,8 @@ def main():
         runs.append((name, read(path)))
     if not runs:
         sys.exit(__doc__)
-    header = f"{'kind':10s}" + "".join(f"{name + ' cells':>16s}{name + ' mW':>14s}" for name, _ in runs)
+    width = max(16, max(len(name) for name, _ in runs) + 8)
+    header = f"{'kind':10s}" + "".join(f"{name + ' cells':>{width}s}{name + ' mW':>{width}s}" for name, _ in runs)
     if len(runs) == 2:
         header += f"{'change mW':>12s}"
     print(header)
@@ -80,7 +81,7 @@ def main():
             else:
                 cells, power = sums[name]["cells"], sums[name]["total"]
             values.append(power)
-            line += f"{cells:16d}{power:14.3f}"
+            line += f"{cells:{width}d}{power:{width}.3f}"
         if len(runs) == 2:
             line += f"{values[1] - values[0]:+12.3f}"
         print(line)

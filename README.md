@@ -7,16 +7,19 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run rel-442d859 (layout of commit 442d859, from a clean clone): signal wires on M2 (blue), M3
-(green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the west with
-their pins facing east. No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps on M8 and
-M9 are not drawn. Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the run's GDS.
+The routed tile of run rel-15b8a6c (layout of commit 15b8a6c, release 1.2, from a clean clone): signal wires on M2
+(blue), M3 (green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), and the six SRAMs (brown) in two rows at the
+west with their pins facing east. No M7 shape lies on the bands of tracks kept for the chip's buses; the supply straps
+on M8 and M9 are not drawn. Picture made by `flow/layout_picture.py` (the recipe of `make layout-picture`) from the
+run's GDS.
 
-**Status: release 1.1 is signed off (SIGNOFF PASS).** `make signoff` of run rel-442d859, from a clean clone of
-commit 442d859 with `build/` a symbolic link to an empty folder, on 8 threads, exited 0 in 1 h 42 min: every one of
-the 15 own checks passed with its bad input, and the sign-off command gave **SIGNOFF PASS** (28 groups passed).
-`signoff run signoff/attn_tile.toml --release` on that build gave **SIGNOFF PASS** (29 groups passed). The drc group
-passed with four other seeds as well (runs/release_1_1.rst). The RTL is frozen at commit c9918b8 (see below).
+**Status: release 1.2 is signed off (SIGNOFF PASS).** `make signoff` of run rel-15b8a6c, from a clean clone of
+commit 15b8a6c with `build/` a symbolic link to an empty folder, on 8 threads, exited 0 in 1 h 28 min: every one of
+the 16 own checks passed with its bad input, and the sign-off command gave **SIGNOFF PASS** (28 groups passed).
+`signoff run signoff/attn_tile.toml --release` on that build gave **SIGNOFF PASS** (29 groups passed). Release 1.2
+stitches the scan chains again on the built clock tree, which took the hold buffers on scan links from 2,881 to 58
+and the placed cells from 53,006 to 50,156 (runs/release_1_2.rst). Release 1.1 (commit 442d859) stays signed off as
+it was released (below). The RTL is frozen at commit c9918b8.
 
 The earlier runs stand as they were recorded: release-1.1 of commit 1750f7c (SIGNOFF FAIL on one pin's slew,
 runs/release_1_1.rst) and closure-pass-6 (SIGNOFF PASS from a build made in three steps in one clone,
@@ -24,38 +27,59 @@ runs/closure_pass_3.rst).
 
 ## Targets and results
 
-Figures from run rel-442d859 (runs/release_1_1.rst): the layout of commit 442d859 from a clean clone, and the
+Figures from run rel-15b8a6c (runs/release_1_2.rst): the layout of commit 15b8a6c from a clean clone, and the
 sign-off command's run inside its `make signoff`, unless the row names another source. Timing through the SRAMs,
 power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +3.2 ps (sign-off); +20.4 ps at global route, -2.2 ps after routing, +3.2 ps after the ECO stage's threshold voltage swaps | rel-442d859 |
-| hold at FF, 8 ps uncertainty | no negative slack | +3.1 ps at FF, +9.7 ps at SS (sign-off); the flow's own reports read +3.1 and +9.7 ps | rel-442d859 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-442d859 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 34.2 ps of the mean clock arrival (the command's limit 41.65 ps) | rel-442d859 |
-| core-domain skew | 80 ps | 61.1 ps at SS, 57.1 ps at FF (own check on extracted parasitics); 53.8 ps by the command | rel-442d859 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 42.4 ps; signal pins at most 298.8 ps against 320 ps at SS, none over | rel-442d859 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains | rel-442d859 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-442d859 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,552 M7 shapes) | rel-442d859 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.21% on VDD, 0.97% on VSS, fed over the M9 pins; 58.0 mW over the workload at TT, the command's power corner (estimates) | rel-442d859 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows a run (155 of them over five draws); LVS passes | rel-442d859 |
-| size | about 51,000 placed cells | 53,006 placed cells (46,796 after placement; 4,650 hold buffers, 2,881 of them on scan links, 1,401 clock cells, 484 port buffers, 328 scan enable buffers, 731 repair buffers), 45,351 from synthesis | rel-442d859 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-442d859 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-442d859 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +4.4 ps (sign-off); +20.2 ps at global route, -11.3 ps after routing, +4.4 ps after the ECO stage's threshold voltage swaps | rel-15b8a6c |
+| hold at FF, 8 ps uncertainty | no negative slack | +3.6 ps at FF, +8.3 ps at SS (sign-off); the flow's own two-corner reports read +1.5 and +8.3 ps | rel-15b8a6c |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-15b8a6c |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 31.6 ps of the mean clock arrival (the command's limit 41.65 ps) | rel-15b8a6c |
+| core-domain skew | 80 ps | 58.6 ps at SS, 56.6 ps at FF (own check on extracted parasitics); 49.1 ps by the command | rel-15b8a6c |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 39.0 ps; signal pins at most 295.7 ps against 320 ps at SS, none over | rel-15b8a6c |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-15b8a6c |
+| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-15b8a6c |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 3,195 M7 shapes) | rel-15b8a6c |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.97% on VSS, fed over the M9 pins; 57.9 mW over the workload at TT, the command's power corner (estimates) | rel-15b8a6c |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows a run (155 of them over five draws: the default and seeds 1 to 4); LVS passes | rel-15b8a6c |
+| size | about 51,000 placed cells | 50,156 placed cells (46,796 after placement; 1,840 hold buffers, 58 of them on scan links, 1,401 clock cells, 484 port buffers, 328 scan enable buffers, 691 repair buffers), 45,351 from synthesis | rel-15b8a6c |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-15b8a6c |
+| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-15b8a6c |
+
+## Release 1.2
+
+Release 1.2 is commit 15b8a6c, run rel-15b8a6c: `make signoff` from a clean clone with `build/` a symbolic link to an
+empty folder, in 1 h 28 min on 8 threads (detailed route 41 min). It is **signed off**: SIGNOFF PASS in
+`make signoff` (28 groups, 16 own checks), and `signoff run signoff/attn_tile.toml --release` on that build gave
+SIGNOFF PASS (29 groups passed). The drc group, run again with seeds 1 to 4, passed each time; the five draws
+checked 155 of the die's 320 windows (runs/release_1_2.rst lists which).
+
+What changed from release 1.1 (commit 442d859):
+- the clock tree stage ends at the built and balanced tree (`11_tree.odb`); a new stage, `flow/scan_restitch.tcl`,
+  stitches every scan chain again on that tree, so that on each link the launching flip-flop is clocked no earlier
+  than the capturing one within 4 ps (doc/spec.rst, "Scan chain order"), with the chains' lengths, ports and port
+  buffers unchanged; the hold and setup repair follows in `flow/cts_repair.tcl`;
+- `scan_chains.txt` comes from that stage, and the scan shift check compares it with the final netlist flip-flop by
+  flip-flop (new own check `scan-record-negative`);
+- the pending list is `tb/pending`, the one that the lock allows.
+
+Against release 1.1: hold buffers 4,650 to 1,840 (on scan links 2,881 to 58), placed cells 53,006 to 50,156, power
+58.04 to 57.91 mW at TT (buffers -0.21 mW, clock +0.06 mW, leakage 0.964 to 0.966 mW), setup +3.2 to +4.4 ps, hold at FF
++3.1 to +3.6 ps, command skew 53.8 to 49.1 ps, wire length 428,167 to 430,278 um (runs/release_1_2.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 442d859, run rel-442d859: `make signoff` from a clean clone with `build/` a symbolic link to an
-empty folder, in 1 h 42 min on 8 threads (detailed route 51 min). It is **signed off**: SIGNOFF PASS in
-`make signoff`, and `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups
-passed). The drc group, run again with four other seeds, passed each time; the five draws checked 155 of
-the die's 320 windows (runs/release_1_1.rst lists which).
+Release 1.1 is commit 442d859, run rel-442d859 (runs/release_1_1.rst; setup +3.2 ps at SS, hold +3.1 ps at FF,
+53,006 placed cells, 58.0 mW at TT): `make signoff` from a clean clone with `build/` a symbolic link to an empty
+folder, in 1 h 42 min on 8 threads (detailed route 51 min). It is **signed off**: SIGNOFF PASS in `make signoff`
+(28 groups, 15 own checks), and `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29
+groups passed). The drc group, run again with four other seeds, passed each time; the five draws checked 155 of the
+die's 320 windows (runs/release_1_1.rst lists which).
 
-A second build of 442d859 from a clean clone (rel-442d859-b) is being compared with it stage by stage; until that is
-recorded, the repeat of this flow is shown by the two builds of 1750f7c, whose flow differs only in the global route
-stage's last slew passes, and which were equal at every stage (runs/release_1_1.rst).
+A second build of 442d859 from a clean clone (rel-442d859-b) was equal to it at every stage: byte-equal databases,
+netlists and Liberty views, SPEF equal but its date line, GDS equal shape by shape (runs/release_1_1.rst).
 
 What changed from release 1.0 (commit 648bae8):
 - the ECO stage trims the clock of port registers far from the mean arrival, and keeps 8 ps of hold at SS too;
@@ -153,13 +177,14 @@ address randomization off.
   capacitance at the far end, where the estimate spreads it along the wire, so such runs read up to twice their
   estimated wire delay; the router follows the guides within a few per cent (runs/closure_pass_3.rst). A uniform
   resistance factor in the estimate was tried and rejected. The 20 ps margin at global route and the ECO stage
-  cover the difference (rel-442d859: +20.4 ps at global route, -2.2 ps after routing); the estimate itself is not
-  fixed.
+  cover the difference (rel-442d859: +20.4 ps at global route, -2.2 ps after routing; rel-15b8a6c: +20.2 and
+  -11.3 ps); the estimate itself is not fixed.
 - The 14 um strip between the west edge and the first SRAM column holds the load ports' input and hold buffers and
-  part of the K/V broadcast's SRAM read logic. Incremental global routes detour nets there to four or five times
-  their length: slew misses of up to 524 ps in two earlier runs, and the miss that failed release-1.1. Since commit
-  8a1080a the global route stage repairs slew on its final routes, and rel-442d859 routed with no pin over its limit
-  (worst 298.8 ps against 320 ps); the crowding itself, a floorplan matter, is not changed.
+  part of the K/V broadcast's SRAM read logic (6,447 cells in release 1.2). Incremental global routes detour nets
+  there to four or five times their length: slew misses of up to 524 ps in two earlier runs, and the miss that failed
+  release-1.1. Since commit 8a1080a the global route stage repairs slew on its final routes, and rel-442d859 and
+  rel-15b8a6c routed with no pin over its limit (worst 298.8 and 295.7 ps against 320 ps, neither in the strip); the
+  crowding itself, a floorplan matter, is not changed.
 - The ECO stage repairs by threshold voltage alone. Buffer repair with incremental routing stopped twice on two scan
   pins that the router found without access (DRT-1231), and a driver that is already SLVT cannot be helped.
 - A flow session with both corners loaded times the ports from one reference register for both corners, the one
@@ -169,7 +194,17 @@ address randomization off.
 - Repeat: `optimize_mirroring` orders its work by the nets' addresses. It now runs in a process of its own with
   address randomization off, where it repeated in every trial; the tool's order is not fixed, so a change of memory
   layout in that process (another OpenROAD build, say) could still turn a cell differently.
-  Two builds of 1750f7c were equal at every stage.
-- 2,881 of the 4,650 hold buffers sit on scan links; restitching the chains after the tree would cut most of them.
+  Two builds of 1750f7c, and two of the release 1.1 commit 442d859, were equal at every stage.
+- The scan chain rule of release 1.2 rests on Liberty's worst-case clock to QN and SI hold time, so the stage counts
+  456 links against it where the timer finds 50 under the hold margin; it is conservative, not exact. Its guard
+  against leaving a net of one pin has not been seen to fail on a bad input. No second build of release 1.2 was
+  made: the new stage repeated from one input, and the stages before it equal release 1.1's byte for byte, but the
+  later stages of 1.2 were built once.
+- In release 1.2 the ECO stage ended at +1.5 ps of hold at FF in its two-corner session, short of its 3 ps margin,
+  where the sign-off command read +3.6 ps: its hold swaps found no cell on the remaining paths with a slower flavour
+  and 30 ps of setup slack to give.
+- The west strip keeps 1,310 hold buffers of the load inputs after the restitch (1,548 before), and some K/V read
+  nets there are still routed at twice their pin spread or more; no net there came near its slew limit in release
+  1.1 or 1.2, so the load strip of the floorplan was not derived again (runs/release_1_2.rst).
 - The normalizer is 13,997 cells and the lane with its softmax unit 27,393, against a planned 6,000 and 16,000;
   see runs/first_synthesis.rst and runs/closure_pass.rst.
