@@ -13,7 +13,9 @@ restitch-trials   the new stage and the repair after it, run by hand on the plac
                   and 16 ps; one pair of runs at 4 ps to show that the stage repeats
 rel-8653cde       ``make signoff`` from a clean clone of 8653cde, the first commit with the new stage; stopped in
                   detailed routing (DRT-0222)
-rel-15b8a6c       ``make signoff`` from a clean clone of 15b8a6c, then ``--release`` on its build: the release
+rel-15b8a6c       ``make signoff`` from a clean clone of 15b8a6c, then ``--release`` and the drc group with four other
+                  seeds on its build: the release
+rel-15b8a6c-b     a second build of 15b8a6c from a clean clone, compared with rel-15b8a6c stage by stage
 ================= ===================================================================================================
 
 The stitching rule
@@ -160,6 +162,24 @@ The sign-off command (``signoff run signoff/attn_tile.toml -j 8 --record``), 28 
 
 Release 1.2 is signed off.
 
+**rel-15b8a6c against rel-15b8a6c-b.** A second build of 15b8a6c from a clean clone (``make
+build/flow/12_groute.odb``, then ``make layout`` once no other detailed route was running; detailed route 41.8 min).
+``scripts/compare_builds.sh`` over the two build folders, exit 0::
+
+    EQUAL flow/synth/attn_tile.v ... flow/10_placed.odb      (12 files, as in runs/release_1_1.rst)
+    EQUAL flow/11_tree.odb                           EQUAL flow/14_eco.odb
+    EQUAL flow/11_restitched.odb                     EQUAL flow/15_final.odb
+    EQUAL flow/scan_chains.txt                       EQUAL flow/final/attn_tile.def, .v
+    EQUAL flow/11_legal.odb                          EQUAL flow/final/attn_tile.spef (but its *DATE line)
+    EQUAL flow/11_cts.odb                            EQUAL flow/final/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL flow/12_groute.odb                         EQUAL views/attn_tile.gds (shape by shape), .lef, .v
+    EQUAL flow/13_route.odb                          EQUAL views/attn_tile_SS.lib, attn_tile_FF.lib
+    EQUAL flow/13_route.spef (but its *DATE line)    EQUAL views/attn_tile_SS.spef, _FF.spef (but *DATE)
+    33 files compared
+    BUILDS EQUAL
+
+Release 1.2 rebuilds database for database, the new stage and its record of the chains included.
+
 Before and after
 ----------------
 
@@ -243,8 +263,6 @@ What went unchecked
 - The guard in the restitch stage against nets of one pin has not been seen to fail on a bad input.
 - The stage's rule uses Liberty's worst-case clock to QN and SI hold time, and the stage counts 456 links against it
   where the timer finds 50 under the margin; the rule is conservative, not exact.
-- No second build of 15b8a6c was made. The new stage gave byte-equal databases in two runs from one tree database,
-  and the stages before it are byte-equal to release 1.1's; the tree, repair and later stages of 1.2 were built once.
 - Power is the command's figure at TT, its power corner; no figure at SS was made.
 - The drc group checks 64 of the die's 320 windows a run. With the run inside ``make signoff`` and four more with
   ``--seed`` 1 to 4 (each passed: 0 markers outside the 15 rules that stock blocks break, 26,380 to 29,151 such

@@ -54,7 +54,8 @@ Release 1.2 is commit 15b8a6c, run rel-15b8a6c: `make signoff` from a clean clon
 empty folder, in 1 h 28 min on 8 threads (detailed route 41 min). It is **signed off**: SIGNOFF PASS in
 `make signoff` (28 groups, 16 own checks), and `signoff run signoff/attn_tile.toml --release` on that build gave
 SIGNOFF PASS (29 groups passed). The drc group, run again with seeds 1 to 4, passed each time; the five draws
-checked 155 of the die's 320 windows (runs/release_1_2.rst lists which).
+checked 155 of the die's 320 windows (runs/release_1_2.rst lists which). A second build of 15b8a6c from a clean clone
+(rel-15b8a6c-b) was equal to it at every stage, the new stage and `scan_chains.txt` included.
 
 What changed from release 1.1 (commit 442d859):
 - the clock tree stage ends at the built and balanced tree (`11_tree.odb`); a new stage, `flow/scan_restitch.tcl`,
@@ -194,12 +195,10 @@ address randomization off.
 - Repeat: `optimize_mirroring` orders its work by the nets' addresses. It now runs in a process of its own with
   address randomization off, where it repeated in every trial; the tool's order is not fixed, so a change of memory
   layout in that process (another OpenROAD build, say) could still turn a cell differently.
-  Two builds of 1750f7c, and two of the release 1.1 commit 442d859, were equal at every stage.
+  Two builds each of 1750f7c, of 442d859 (release 1.1) and of 15b8a6c (release 1.2) were equal at every stage.
 - The scan chain rule of release 1.2 rests on Liberty's worst-case clock to QN and SI hold time, so the stage counts
   456 links against it where the timer finds 50 under the hold margin; it is conservative, not exact. Its guard
-  against leaving a net of one pin has not been seen to fail on a bad input. No second build of release 1.2 was
-  made: the new stage repeated from one input, and the stages before it equal release 1.1's byte for byte, but the
-  later stages of 1.2 were built once.
+  against leaving a net of one pin has not been seen to fail on a bad input.
 - In release 1.2 the ECO stage ended at +1.5 ps of hold at FF in its two-corner session, short of its 3 ps margin,
   where the sign-off command read +3.6 ps: its hold swaps found no cell on the remaining paths with a slower flavour
   and 30 ps of setup slack to give.
