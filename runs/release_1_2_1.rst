@@ -16,6 +16,8 @@ rel-65b71f6       ``make signoff`` from a clean clone of 65b71f6, with that file
                   build: the release
 drc-seeds         the drc group alone (``--only drc``, each run with its own ``--out``) with seeds 1 to 290 on
                   the build of rel-15b8a6c, whose GDS and database rel-65b71f6 equals
+drc-seeds-2       the drc group alone with seeds 272 and 291 to 684 on a new build of 65b71f6 to its GDS
+                  (``make final`` from a clean clone, 8 threads), on a new machine
 ================= ===================================================================================================
 
 The views of release 1.2
@@ -283,10 +285,75 @@ After 94 runs that went to their end, 316 of the 320 windows have been through t
 The windows left are (column, row) 2,1, 5,11, 8,5 and 9,3, all over the SRAM columns, where the tile has only the SRAMs'
 pins, the supply straps and the wires that cross them, and which the draw picks least. No window has shown a marker.
 
+Seeds 291 to 684
+----------------
+
+The build of rel-15b8a6c was gone with its machine, so the GDS was made again from a clean clone of 65b71f6 with
+``make final`` on 8 threads (synthesis to GDS in 54 min; detailed route 35 min). The flow repeats, and seed 272, run
+again to its end on this build, drew the same 64 windows as before and gave the same 28,128 markers in the rules that
+stock blocks break, and no judged marker: the same count as in the earlier build's run of that seed.
+
+Seeds from 291 on were screened as before, twelve at a time with ``-j`` 2: once a run had written its 64 window files
+and its deck had begun, ``scripts/drc_windows.py`` read its windows, and a run that held none of the four windows left
+was stopped and its folder removed; the others ran to their end. A first pass of this screening read no windows at all
+(its reader failed to load and was taken for a run with no new window): it gave no verdict and none of its seeds is
+counted; the screening was started again from seed 291 with a reader that stops on such an error. Of the 394 seeds 291 to 684,
+378 were stopped by the screening (683 and 684 after the union was complete), and 16 ran to their end and passed. Of
+those 16, seeds 608, 622 and 641 (26,299, 29,237 and 27,871 markers in the rules that stock blocks break, none judged,
+by their console output) had their folders removed before the table was made, so the table lists the other 13. The table starts from the map above, read by
+``scripts/drc_windows.py --before runs/drc_windows_to_seed_290.txt``; that file is the map above, as the script printed
+it::
+
+    =================== ======= ================ ============= ============ ===========
+    run                 verdict markers judged   stock markers new windows union
+    =================== ======= ================ ============= ============ ===========
+    seeds to 290                                                            316
+    seed 291            pass    0                28,398        1            317
+    seed 296            pass    0                27,027        1            318
+    seed 315            pass    0                27,263        0            318
+    seed 330            pass    0                29,359        0            318
+    seed 370            pass    0                28,964        1            319
+    seed 382            pass    0                29,118        1            320
+    seed 430            pass    0                26,189        0            320
+    seed 431            pass    0                28,705        0            320
+    seed 439            pass    0                28,771        0            320
+    seed 468            pass    0                28,059        0            320
+    seed 486            pass    0                26,536        0            320
+    seed 532            pass    0                28,075        0            320
+    seed 533            pass    0                27,686        0            320
+    =================== ======= ================ ============= ============ ===========
+
+After 107 runs that went to their end (94 up to seed 290 and 13 after it), every one of the 320 windows has been
+through the deck, and every run passed with no judged marker (# checked; row 0 at the south)::
+
+      19  ################
+      18  ################
+      17  ################
+      16  ################
+      15  ################
+      14  ################
+      13  ################
+      12  ################
+      11  ################
+      10  ################
+       9  ################
+       8  ################
+       7  ################
+       6  ################
+       5  ################
+       4  ################
+       3  ################
+       2  ################
+       1  ################
+       0  ################
+
+Seed 291 added window 8,5, seed 296 window 5,11, seed 370 window 2,1 and seed 382 window 9,3.
+
 What went unchecked
 -------------------
 
-- 4 windows of the die, over the SRAM columns, have not been through the drc group.
+- The drc group's runs over the whole die are on release 1.2's GDS (release 1.2.1's layout). Release 1.3's GDS differs
+  and has been through 64 windows in each of its own sign-off runs only.
 - The views are tables over one variable each: the constraints over the input transition, and the clock to output
   over the load. The clock pin's own transition is taken as the chip's ideal edge, as the views were timed.
 - The context run joins two tiles directly, with the chip's clocks ideal at the tiles' pins and no wire between

@@ -30,3 +30,4 @@ rel-bf02f6c,bf02f6c,2026-12-22,sign-off (make signoff from a clean clone; 19 own
 rel-e92bf48,e92bf48,2026-12-22,detailed routing (make signoff from a clean clone; stopped with 73 rect-only router markers on the trunk nets),1,47753 at global route,145.9 x 189.3,,,,,,73 router markers (stopped),release_1_3.rst
 rel-22b04c4,22b04c4,2026-12-22,sign-off (make signoff from a clean clone; 19 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF); +9.8 (SS),0,0 router and 0 DRC markers,release_1_3.rst
 rel-22b04c4-b,22b04c4,2026-12-22,second build (make signoff from another clean clone; equal to rel-22b04c4 in all 35 compared files; 19 own checks pass; its sign-off command stopped on a full disk and gave no verdict),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF),0,0 router markers,release_1_3.rst
+drc-seeds-2,65b71f6,2026-12-22,"drc group alone (--only drc) with seeds 272 and 291 to 684 on a new build of 65b71f6 to its GDS; 16 ran to their end and passed, 378 stopped by screening; all 320 windows checked over the runs up to seed 684",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_2_1.rst

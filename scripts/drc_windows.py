@@ -1,10 +1,12 @@
 # Which windows of the die the sign-off command's drc group has checked, over several runs of it.
-#   $PYTHON_EXE scripts/drc_windows.py RUN_DIR...
+#   $PYTHON_EXE scripts/drc_windows.py [--before MAP_FILE] RUN_DIR...
 # RUN_DIR is a folder that the command wrote (build/signoff/NAME), in the order the runs were made. A run's windows
 # are read off its window GDS files (drc/window*.gds): the centre of each file's via shapes, on the grid of 16 by 20
 # windows of the die. Its verdict and marker counts come from its report.json. Prints a table row for each run (the
 # new windows that it adds and the union so far) and a map of the union, row 0 at the south. A run whose report has
 # no drc verdict, or a window file without vias, stops the script with an error.
+# --before MAP_FILE starts the union from a map that this script printed before (its 20 rows of # and ., row 19
+# first, each line the row number and the 16 columns); a file without exactly those 20 rows stops the script.
 import glob
 import json
 import os
@@ -40,10 +42,34 @@ def windows(run):
     return cells
 
 
+def read_map(name):
+    union, rows = set(), set()
+    with open(name) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2 or not fields[0].isdigit() or set(fields[1]) - set('#.'):
+                continue
+            row, marks = int(fields[0]), fields[1]
+            if len(marks) != COLS or row in rows or not 0 <= row < ROWS:
+                sys.exit(f'{name}: bad map row: {line.rstrip()}')
+            rows.add(row)
+            union |= {(col, row) for col in range(COLS) if marks[col] == '#'}
+    if len(rows) != ROWS:
+        sys.exit(f'{name}: {len(rows)} map rows, expected {ROWS}')
+    return union
+
+
 def main():
+    args = sys.argv[1:]
     union = set()
+    if args[:1] == ['--before']:
+        if len(args) < 2:
+            sys.exit('--before needs a file')
+        union = read_map(args[1])
+        args = args[2:]
+        print(f'before: {len(union)} of {COLS * ROWS} windows, from {sys.argv[2]}')
     print(f"{'run':<20} {'verdict':<8} {'judged':>7} {'stock':>7} {'windows':>8} {'new':>4} {'union':>6}")
-    for run in sys.argv[1:]:
+    for run in args:
         with open(os.path.join(run, 'report.json')) as handle:
             drc = json.load(handle)['checks'].get('drc')
         if drc is None or 'status' not in drc:

@@ -48,7 +48,7 @@ power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are
 | SLVT share | at most 35% of cells | 13,528 of 47,752 cells (28.3%), not counting tap, fill and decap cells (own check) | rel-22b04c4 |
 | M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,914 M7 shapes) | rel-22b04c4 |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.90% on VSS, fed over the M9 pins; 55.9 mW over the workload at TT, the command's power corner (estimates) | rel-22b04c4 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes. The drc group's runs over the whole die were made on release 1.2's GDS (below) | rel-22b04c4 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes. The drc group's runs over the whole die, all 320 windows passing, were made on release 1.2's GDS (Release 1.2.1 below) | rel-22b04c4 |
 | timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.38 to +0.34 ps of derated flat timing (own check); two joined tiles on the views at most 0.86 ps better than flat on any joining path (own check, 1 ps allowed) | rel-22b04c4 |
 | size | about 51,000 placed cells | 47,754 placed cells (46,796 after placement; 360 hold cells, 29 of them on scan links, 487 clock cells, 484 port buffers, 328 scan enable buffers, 686 repair buffers), 45,351 from synthesis | rel-22b04c4 |
 | throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-22b04c4 |
@@ -119,11 +119,13 @@ What changed from release 1.2 (commit 15b8a6c):
   cell's net left with one pin.
 
 The drc group checks 64 of the die's 320 windows a run and draws windows where cells are dense far more often than
-those over the SRAMs. With seeds 1 to 290 on the release 1.2 build, whose GDS rel-c2e6048 equals (runs started several
-at a time, and stopped once their draw held no window not yet checked), every run that went to its end passed, and
-316 of the 320 windows have been through the deck; 4 have not, over the SRAM columns
-(runs/release_1_2_1.rst lists each run, the stopped and failed seeds, and the map). Release 1.3's GDS differs from
-release 1.2's and has been through the drc group only in its own sign-off runs (64 windows each).
+those over the SRAMs. With seeds 1 to 684 on the release 1.2 layout, whose GDS rel-c2e6048 equals (runs started several
+at a time, and stopped once their draw held no window not yet checked), **every one of the 320 windows has been
+through the deck**, and every run that went to its end passed with no judged marker: 107 runs in the table of
+runs/release_1_2_1.rst, the last four windows (over the SRAM columns) from seeds 291, 296, 370 and 382. Seeds 272 and
+291 to 684 ran on a new build of 65b71f6 to its GDS, on which seed 272 gave the same windows and marker count as on
+the first build. Release 1.3's GDS differs from release 1.2's and has been through the drc group only in its own
+sign-off runs (64 windows each).
 
 ## Release 1.2
 
@@ -289,9 +291,9 @@ address randomization off.
   (one HB4xp67 on each load input), but some K/V read nets there are still routed at twice their pin spread or more.
   No net there came near its slew limit in releases 1.1 to 1.3, so the load strip of the floorplan was not derived
   again (runs/release_1_2.rst).
-- The drc group has checked 316 of the die's 320 windows of release 1.2's GDS over 94 complete runs; 4 windows over
-  the SRAM columns have not been through the deck, because its draw favours windows dense with cells
-  (runs/release_1_2_1.rst). Release 1.3's GDS has been through 64 windows in each of its sign-off runs only.
+- The drc group has been through all 320 windows of release 1.2's GDS (release 1.2.1's layout) over 107 complete runs,
+  each passing; release 1.3's GDS has been through 64 windows in each of its sign-off runs only
+  (runs/release_1_2_1.rst).
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the project's own shift
   timing (the views, `check-liberty` and `check-context`) leaves `scan_en` free and times the functional data paths
   at the shift period too. The views carry no arc for `scan_en`, which the chip must hold constant within a mode.
