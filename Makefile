@@ -11,6 +11,7 @@ include scripts/handshake.mk
 include scripts/view_checks.mk
 include scripts/context.mk
 include scripts/repeat.mk
+include scripts/power_up.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
 
@@ -48,7 +49,7 @@ SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative scan-record-negative \
 	scan-restitch-guard-negative four-state four-state-negative \
 	check-lef check-lef-negative check-liberty check-liberty-negative check-context check-context-negative \
-	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative
+	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative power-up power-up-negative
 
 .PHONY: signoff
 signoff: layout

@@ -133,6 +133,14 @@ Both resets may be driven asynchronously. Each must be held low for at least two
 running. After ``rst_n`` rises, the first load beat can be taken at the 36th rising edge of ``clk`` after the first
 edge that samples it high (interface document, Clocks and resets).
 
+At power-up the tile's ports show their registers' power-up values until its resets have acted (interface document,
+Clocks and resets): the load and output ports until the fourth rising edge of ``clk`` that samples ``rst_n`` low,
+and the ring port until the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. Until those edges,
+with both clocks running, the DMA must ignore ``ld_ready``, the output receiver must ignore ``out_valid`` and
+``out_last``, and the next tile's ring node must ignore ``ring_out_valid`` and ``ring_out_data``, or each of them must
+be held in reset itself. Holding the tiles' resets and those of their neighbours low together for at least four
+cycles of each clock, with the clocks running, meets this.
+
 Register ring
 -------------
 

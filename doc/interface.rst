@@ -29,6 +29,14 @@ that the ring node has seen the core in reset, and has dropped any start request
 
 The ring reset takes effect two ``ring_clk`` cycles after ``ring_rst_n`` falls and ends two cycles after it rises.
 
+At power-up the port registers hold the values that they powered up with until the reset of their domain has acted
+on them, and those values mean nothing. ``ld_ready``, ``out_valid`` and ``out_last`` are defined, and low, from the
+fourth rising edge of ``clk`` that samples ``rst_n`` low; before it, ``ld_ready`` may read high and ``out_valid`` may
+offer a beat that is none. ``out_data`` is defined only while ``out_valid`` is high. ``ring_out_valid`` and
+``ring_out_data`` are defined, and low, from the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` low.
+Each edge is counted with the clock running from power-up. Every later reset acts at the same edges, and the ports
+hold defined values throughout it. ``scan_out`` is defined only in shift.
+
 Load port
 ---------
 

@@ -29,7 +29,8 @@ step four-state make four-state four-state-negative
 # the function and handshake checks use other cores than the flow, so they run beside it
 make function-ci > build/ci/function.log 2>&1 &
 function_job=$!
-make sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative > build/ci/handshake.log 2>&1 &
+make sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative power-up power-up-negative \
+	> build/ci/handshake.log 2>&1 &
 handshake_job=$!
 
 step flow make flow-ci

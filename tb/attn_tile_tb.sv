@@ -250,7 +250,10 @@ module attn_tile_tb;
 
     if (!rst_n && core_low_edges == 0)
       core_fall_edges = 0;
-    if (!rst_n && core_low_edges >= 3)
+    // core_reset_seen starts the port checks, and stays set once the first reset has set it. The first reset begins
+    // at power-up, and the port registers hold their power-up values until the fourth edge that samples rst_n low
+    // clears them, so the checks start at the fifth such edge, which sees the cleared registers.
+    if (!rst_n && core_low_edges >= 4)
       core_reset_seen = 1'b1;
     core_reset_span = !rst_n || core_high_edges <= 35;
 
