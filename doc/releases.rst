@@ -3,8 +3,8 @@ Release history
 
 Release 1.3 (commit 22b04c4, run rel-22b04c4) is signed off. Releases 1.2.1 (commit 65b71f6), 1.2 (commit 15b8a6c)
 and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed over as not
-signed off. The RTL is frozen at commit c9918b8 (section RTL freeze). The commits after 22b04c4 add records and report
-scripts only.
+signed off. The RTL is frozen at commit c9918b8 (section RTL freeze). Release 1.3.1 (commit 6b92099) keeps release 1.3's
+layout and corrects the testbench's power-up window (runs/release_1_3_1.rst).
 
 The earlier runs stand as they were recorded:
 

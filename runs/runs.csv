@@ -31,3 +31,7 @@ rel-e92bf48,e92bf48,2026-12-22,detailed routing (make signoff from a clean clone
 rel-22b04c4,22b04c4,2026-12-22,sign-off (make signoff from a clean clone; 19 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF); +9.8 (SS),0,0 router and 0 DRC markers,release_1_3.rst
 rel-22b04c4-b,22b04c4,2026-12-22,second build (make signoff from another clean clone; equal to rel-22b04c4 in all 35 compared files; 19 own checks pass; its sign-off command stopped on a full disk and gave no verdict),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF),0,0 router markers,release_1_3.rst
 drc-seeds-2,65b71f6,2026-12-22,"drc group alone (--only drc) with seeds 272 and 291 to 684 on a new build of 65b71f6 to its GDS; 16 ran to their end and passed, 378 stopped by screening; all 320 windows checked over the runs up to seed 684",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_2_1.rst
+build-22b04c4,22b04c4,2026-12-22,"make final and make views from a clean clone, for the power-up runs and the drc screening; equal to rel-6b92099 in all 35 compared files",1,47754 + taps and fill,145.9 x 189.3,,,,,,,release_1_3_1.rst
+power-up-states,6b92099,2026-12-22,"gate-level benches of release 1.3's bench and the corrected bench from 1,000 random initial states on both netlists of build-22b04c4: 35 (synthesis) and 51 (final) failures with release 1.3's bench, none with the corrected bench",1,,,,,,,,,release_1_3_1.rst
+rel-6b92099,6b92099,2026-12-22,sign-off (make signoff from a clean clone; 21 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF); +9.8 (SS),0,0 router and 0 DRC markers,release_1_3_1.rst
+drc-seeds-3,6b92099,2026-12-22,"drc group alone (--only drc) with 53 seeds chosen from seeds 1 to 505 screened on build-22b04c4, run to their end on the GDS of rel-6b92099; all 55 complete runs with the release's own draw passed; all 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_3_1.rst

@@ -14,9 +14,10 @@ on M8 and M9 are not drawn. The picture is made from the run's GDS by `flow/layo
 
 ## Targets and results
 
-Figures from run rel-22b04c4 (runs/release_1_3.rst): the layout of commit 22b04c4 from a clean clone, and the
-sign-off command's run inside its `make signoff`, unless the row names another source. Timing through the SRAMs,
-power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
+Figures from run rel-22b04c4 (runs/release_1_3.rst): the layout of commit 22b04c4 from a clean clone, and the sign-off
+command's run inside its `make signoff`, unless the row names another source. Release 1.3.1 (rel-6b92099) has the same
+layout, and its sign-off run wrote the same figures to runs/signoff.csv. Timing through the SRAMs, power and IR drop
+rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +32,7 @@ power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are
 | SLVT share | at most 35% of cells | 13,528 of 47,752 cells (28.3%), not counting tap, fill and decap cells (own check) | rel-22b04c4 |
 | M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,914 M7 shapes) | rel-22b04c4 |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.22% on VDD, 0.90% on VSS, fed over the M9 pins; 55.9 mW over the workload at TT, the command's power corner (estimates) | rel-22b04c4 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes. The drc group's runs over the whole die, all 320 windows passing, were made on release 1.2's GDS (doc/releases.rst, Release 1.2.1) | rel-22b04c4 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, with the deck run on 64 of the 320 windows; LVS passes. Over the whole die, all 320 windows passed on the GDS of rel-6b92099, equal to this one shape by shape, in 55 complete runs of the drc group (runs/release_1_3_1.rst) | rel-22b04c4; drc-seeds-3 |
 | timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.38 to +0.34 ps of derated flat timing (own check); two joined tiles on the views at most 0.86 ps better than flat on any joining path (own check, 1 ps allowed) | rel-22b04c4 |
 | size | about 51,000 placed cells | 47,754 placed cells (46,796 after placement; 360 hold cells, 29 of them on scan links, 487 clock cells, 484 port buffers, 328 scan enable buffers, 686 repair buffers), 45,351 from synthesis | rel-22b04c4 |
 | throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-22b04c4 |
@@ -39,11 +40,23 @@ power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are
 
 ## Current release
 
-Release 1.3.1 (commit TBD): TBD.
-The history of releases 1.0 to 1.3 is in doc/releases.rst.
+**Release 1.3.1 is commit 6b92099 (run rel-6b92099), signed off: SIGNOFF PASS.** It keeps the layout of release 1.3
+(commit 22b04c4) and corrects the testbench, which judged the core ports at power-up one edge before the reset had
+cleared them. The port checks of the first reset now start at the fifth edge that samples `rst_n` low, and every later
+reset is judged as before. Two own checks hold the window (`make power-up` and `make power-up-negative`), and the
+interface and integration documents say what the ports show at power-up. From 1,000 random initial states the
+command's gate-level benches of release 1.3 failed 35 times on the synthesis netlist and 51 times on the final one.
+The corrected bench failed on none of them (runs/release_1_3_1.rst).
 
-Release 1.3 (commit 22b04c4, run rel-22b04c4) is signed off. Its `make signoff` from a clean clone gave SIGNOFF PASS,
-and `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS.
+`make signoff` of rel-6b92099, from a clean clone with `build/` a link to an empty folder on 8 threads, exited 0: all
+21 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
+signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). `scripts/compare_builds.sh` found
+the build equal to a clean build of 22b04c4 in all 35 files that it compares. The drc group has been
+through all 320 windows of its GDS, with no judged marker, over 55 complete runs (the release's own draw and 53
+further seeds).
+
+Release 1.3 (commit 22b04c4, run rel-22b04c4) stays signed off as released. The history of releases 1.0 to 1.3 is in
+doc/releases.rst.
 
 ## Using it
 
@@ -56,6 +69,9 @@ and `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PA
     make size-hold     # every bench run, checking that HEAD_SIZE and KEY_COUNT are held
     make bench-cases-negative
                        # each check of where requests meet, outcome turned around (+break=NAME), must fail
+    make power-up      # test short from ones and random power-up states
+    make power-up-negative
+                       # a reset that sets out_valid or ld_ready must fail at the first judged edge
     make cts           # clock tree (11_tree.odb), scan restitch (11_restitched.odb, scan_chains.txt),
                        # hold and setup repair (11_cts.odb)
     make route         # clock tree stages, global and detailed routing (build/flow/13_route.odb)
@@ -139,20 +155,14 @@ address randomization off.
   (one HB4xp67 on each load input), but some K/V read nets there are still routed at twice their pin spread or more.
   No net there came near its slew limit in releases 1.1 to 1.3, so the load strip of the floorplan was not derived
   again (runs/release_1_2.rst).
-- The drc group has been through all 320 windows of release 1.2's GDS (release 1.2.1's layout) over 107 complete runs,
-  each passing; release 1.3's GDS has been through 64 windows in each of its sign-off runs only
-  (runs/release_1_2_1.rst).
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the project's own shift
   timing (the views, `check-liberty` and `check-context`) leaves `scan_en` free and times the functional data paths
   at the shift period too. The views carry no arc for `scan_en`, which the chip must hold constant within a mode.
 - `check-context` times the pair with the chip's clocks ideal at the tiles' pins; the chip's own tree, its skew
   between tiles and its wires between the tiles' pins (taken as none) are the chip's.
-- After power-up with `rst_n` low, `out_valid` can stay high for up to three edges: it clears only after the two
-  synchroniser stages and the registered reset, while the bench judges offered beats from the third edge. Run by
-  hand from the sign-off command's compiled benches with 1,000 random initial states, 35 to 51 of them fail that way
-  on every netlist tried (synthesis and release 1.2 included); the command's own three draws happened to miss such
-  states in releases 1.2, 1.2.1 and 1.3, and to hit one in release 1.3's first attempt. The RTL is frozen and the
-  bench is the specification's, so the weakness stands (runs/release_1_3.rst).
+- The RTL's own assertions are not gated by the reset, so from a random power-up state some of them fail at the
+  first edge, before the reset has acted (runs/release_1_3_1.rst). The RTL is frozen. The netlists carry no
+  assertions, the command's RTL runs start from zeros, and the project's power-up checks are compiled without them.
 - Release 1.3's skew is 78.7 ps at SS against 80 ps: the three region buffers at the west edge get the clock 25 to
   30 ps after the others, and only the early tail of the tree is trimmed. The load port bank lies 16 to 27 ps before
   the mean at SS, short of its 33 ps offset, since its SLVT buffers can only be slowed.
