@@ -18,7 +18,8 @@ $(FLOW_BUILD)/11_tree.odb: $(FLOW_BUILD)/10_placed.odb flow/cts.tcl $(BACKEND_TC
 	$(call backend_stage,flow/cts.tcl,11_tree)
 
 # scan chains stitched again on the built tree (flow/scan_restitch.tcl); the chains' record is written with them
-$(FLOW_BUILD)/11_restitched.odb: $(FLOW_BUILD)/11_tree.odb flow/scan_restitch.tcl flow/scan_common.tcl $(BACKEND_TCL)
+$(FLOW_BUILD)/11_restitched.odb: $(FLOW_BUILD)/11_tree.odb flow/scan_restitch.tcl flow/scan_common.tcl flow/spare_plan.tcl \
+		$(BACKEND_TCL)
 	$(call backend_stage,flow/scan_restitch.tcl,11_restitch)
 
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/11_restitched.odb

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/9_stitched.odb
+read_db $::env(FLOW_BUILD)/9_spares.odb
 source flow/libraries.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -74,11 +74,17 @@ $(FLOW_BUILD)/7_scan.odb: $(FLOW_BUILD)/6_taps.odb flow/scan_replace.tcl
 $(FLOW_BUILD)/8_global.odb: $(FLOW_BUILD)/7_scan.odb flow/global_place.tcl flow/libraries.tcl $(FLOW_SDC)
 	$(call openroad_stage,flow/global_place.tcl,8_global)
 
-$(FLOW_BUILD)/9_stitched.odb: $(FLOW_BUILD)/8_global.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/libraries.tcl \
-		$(FLOW_SDC)
+$(FLOW_BUILD)/9_stitched.odb: $(FLOW_BUILD)/8_global.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/spare_plan.tcl \
+		flow/libraries.tcl $(FLOW_SDC)
 	$(call openroad_stage,flow/scan_stitch.tcl,9_stitched)
 
-$(FLOW_BUILD)/10_placed.odb: $(FLOW_BUILD)/9_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl \
+# spare cells in clusters over the standard-cell regions, tied and kept out of repair
+$(FLOW_BUILD)/9_spares.odb: $(FLOW_BUILD)/9_stitched.odb flow/spares.tcl flow/spare_plan.tcl
+	$(call openroad_stage,flow/spares.tcl,9_spares)
+
+$(FLOW_BUILD)/spare_clusters.txt: $(FLOW_BUILD)/9_spares.odb
+
+$(FLOW_BUILD)/10_placed.odb: $(FLOW_BUILD)/9_spares.odb flow/detail_place.tcl flow/scan_enable_tree.tcl \
 		flow/libraries.tcl flow/mirror.tcl $(FLOW_SDC)
 	$(call openroad_stage,flow/detail_place.tcl,10_placed)
 	$(call mirror_stage,$(FLOW_BUILD)/10_legal.odb,$@,10_mirror)

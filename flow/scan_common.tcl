@@ -32,9 +32,11 @@ proc clock_port {net} {
   error "clock net [$net getName] is too deep"
 }
 
-# scan flops by clock domain
+source flow/spare_plan.tcl
+
+# scan flops by clock domain; spare flip-flops stay off the chains
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   lassign [clock_port [[$inst findITerm CLK] getNet]] port inverted
   if {$inverted} {
     error "[$inst getName] takes the falling edge of $port"

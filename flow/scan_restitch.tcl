@@ -130,7 +130,7 @@ proc flop_facts {inst} {
 proc link_slacks {} {
   set slacks {}
   foreach inst [$::block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set slack [get_property [get_pins [$inst getName]/SI] slack_min]
     lappend slacks $slack
   }
@@ -436,7 +436,7 @@ foreach inst [dict keys $old_stages] {
 }
 puts "$removed buffers and inverters that served only scan links removed"
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     [$inst findITerm SI] disconnect
   }
 }
