@@ -585,6 +585,93 @@ ports                              edge   layer position
                                                 from the north-east corner (140.2 um)
 ================================== ====== ===== ================================================================
 
+Spare cells
+~~~~~~~~~~~
+
+The tile carries spare cells, so that a logic fix after tape-out can be made in the metal layers alone. They are
+planned for fixes that are not known yet, so they are spread over every standard-cell region rather than aimed at one
+unit. A fix of this tile is most likely in its control: the sequencer and the ring node, the load unit, the output
+buffer, the lane's weight FIFO and softmax control, the normalizer's control and the reset logic. Such a fix adds a
+term to an enable or a state transition, qualifies a handshake, adds a flag register with its hold multiplexer, or
+compares a bit. A full cluster holds one such fix with a new register and a second fix of gates only:
+
+============ ========== ========== =======================================================
+cell         full       half       use
+============ ========== ========== =======================================================
+INVx2        4          2          polarity, and a multiplexer's select with AO22
+BUFx2        2          1          a delayed or relieved net
+NAND2x1      4          2          an added enable term
+NOR2x1       4          2          an added enable term
+AOI22x1      2          1          a two-term next-state function
+OAI22x1      2          1          a two-term next-state function
+AO22x1       2          1          a multiplexer, with an inverter on the select
+XOR2x2       1          1          a compare or a parity bit
+XNOR2x2      1          0          a compare or a parity bit
+SDFHx1       2          1          a flag or state register, the scan flip-flop of the chains
+TIEHIx1      1          1          tie-high for the cluster's inputs
+TIELOx1      1          1          tie-low for the cluster's inputs
+cells        26         14
+============ ========== ========== =======================================================
+
+Every spare is LVT, the flavour of the tile's flip-flops, so that a fix times like the logic that it joins and the
+spares lower the SLVT share (at most 35%) rather than raise it. The 21 clusters hold 474 cells of 55.4
+um\ :sup:`2`, 1.0% of the cells and 0.9% of the cell area at placement. Production blocks commonly carry spares of one
+to a few per cent of their area. This tile sits at the low end, since most of its area is the lane's multipliers and
+the normalizer's datapath, which a fix would steer through their control rather than change.
+
+The pitch follows from the reach of a new connection. A fix that puts a spare gate into a control path adds the gate
+and two new wires, from the old driver to the spare and from the spare to the old load. At SS a NAND2x1 adds 13.6 ps
+and 5.1 ps for each fF that it drives, and a signal wire has about 0.17 fF and 32 ohm for each um, so a wire of L um
+driven by an x1 gate adds 0.87 x L + 0.0028 x L\ :sup:`2` ps. The tightest control unit is the load unit, whose
+registers have at least 97 ps of setup slack at SS and nine in ten of them at least 160 ps, in the final database of
+release 1.3.1 with its extracted parasitics. A fix is held to 100 ps, which gives two wires of 44 um each. A metal-only
+route runs on M2 to M6 and on the M7 tracks between the reserved bands, and detours around crowded areas, so the reach
+is taken as 32 um of Manhattan distance, about 44 um divided by 1.35. On a grid of pitch x by y the farthest point
+from a cluster is (x + y) / 2 away, so each region is divided into the fewest equal parts of at most 32 um each way:
+
+====================== =============================== ======== ========== ============ ==================
+region                 extent, um                      clusters size       pitch, um    farthest, um
+====================== =============================== ======== ========== ============ ==================
+east field             98.32 to 148.07, 2.16 to 159.9  2 x 5    full       24.9 x 31.5  28.2
+ring node's area       98.32 to 148.07, top row        2        full       24.9 x 31.5  28.2
+channel between rows   12.16 to 98.32, 88.16 to 105.42 3        full       28.7         23.0
+load strip             2.16 to 12.16, 2.16 to 191.43   6        half       31.5         20.7
+====================== =============================== ======== ========== ============ ==================
+
+The east field starts at the east end of the Q column's channel blockage, and its top row of clusters, under the
+north pins, is the ring node's area. The load strip already holds the load port registers and the hold cells of the
+SRAM inputs, so its clusters carry about half the cells of a full one. A box is 5.4 um wide and as many rows tall as
+its cells need, four rows for a full cluster and two for a half one, and its cells stand four sites apart, which
+leaves about half of the box for pin access and for the wires of a fix.
+
+Every input of a spare is tied to its own cluster's tie cells, except the flip-flops' clock pins. NOR and OAI inputs
+are tied high and every other input low, which leaves each gate's series devices off. The gates, the ties and the tie
+nets are dont_touch, so that repair neither sizes nor buffers them. The flip-flops are not dont_touch, since the tree
+builder stops on a dont_touch flip-flop.
+
+A spare flip-flop is clocked from the start. Its clock pin joins ``ring_clk`` in the ring node's area and ``clk``
+elsewhere before the trees are built, so it hangs on a leaf with the registers around it, and the 36 spare
+flip-flops add 0.6% to the sinks of the trees. With its clock pin tied, the timer's check_setup reports it as an
+unclocked register, which the sign-off command's constraint check does not allow. Its data, scan
+input and scan enable are tied low, so it stands on no scan chain and starts no timing path, and its output is
+unloaded. The scan chain check does not reach it. A fix that uses a spare flip-flop keeps its clock, connects its data
+pin, and either links it into the nearest chain (scan input from one flip-flop's output, its output to the next one's
+scan input, scan enable from the nearest scan-enable net, and the chain record rewritten) or leaves it off the chains
+as an untested register, which the fix's record must state.
+
+The spares are placed after scan stitching (flow/spares.tcl), packed row by row in boxes centred on the grid points,
+and fixed there before detailed placement, so that later legalisation leaves them in their boxes. The stage writes
+the clusters, their boxes and their cells to ``spare_clusters.txt``, and ``make check-spares`` holds the final
+database to that record and to the counts above.
+
+A metal-only change may touch only what the sign-off command's ``[frozen]`` item ``base_layers`` leaves free: every
+cell, fill and tap keeps its master, place and orientation, and only wires and vias change. Such a change will be a
+script on release 1.4's final database, with its RTL change as a patch applied to a copy, and its own sign-off
+configuration with a ``[frozen]`` table that keeps ``base_layers``, pins and outline against that database. The script
+disconnects the used spares from their tie nets, connects them, removes the wires of every net whose pins changed,
+routes them incrementally and runs the router again, then writes the DEF, netlist, parasitics and GDS as the final
+stage does.
+
 Routing and power
 -----------------
 

@@ -76,7 +76,7 @@ final: $(FINAL_DIR)/attn_tile.gds
 layout: final views
 
 # cell counts per unit and added cells by kind, for each stage database that exists
-CELL_REPORT_STAGES = 10_placed 11_tree 11_restitched 11_cts 12_groute 13_route 14_eco 15_final
+CELL_REPORT_STAGES = 9_spares 10_placed 11_tree 11_restitched 11_cts 12_groute 13_route 14_eco 15_final
 .PHONY: cell-report
 cell-report:
 	mkdir -p $(FLOW_BUILD)/reports
@@ -94,11 +94,11 @@ congestion-map: $(FINAL_DIR)/attn_tile.def flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py $(FINAL_DIR)/attn_tile.def $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 		$(FLOW_BUILD)/congestion | tee $(FLOW_BUILD)/congestion.txt
 
-# picture of the routed layout, from the GDS
+# picture of the routed layout from the GDS, with the spare clusters marked
 .PHONY: layout-picture
-layout-picture: $(FINAL_DIR)/attn_tile.gds flow/layout_picture.py
+layout-picture: $(FINAL_DIR)/attn_tile.gds flow/layout_picture.py $(FLOW_BUILD)/spare_clusters.txt
 	$(PYTHON_EXE) flow/layout_picture.py $(FINAL_DIR)/attn_tile.gds $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-		$(PLATFORM_DIR)/KLayout/asap7.lyp $(FLOW_BUILD)/layout.png
+		$(PLATFORM_DIR)/KLayout/asap7.lyp $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/spare_clusters.txt
 
 # picture of the clk tree on the floorplan: nets by depth below the pin, sinks by leaf
 .PHONY: clock-picture

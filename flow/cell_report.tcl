@@ -11,6 +11,7 @@ proc added_kind {leaf} {
     return hold
   }
   foreach {pattern kind} {
+    spare_* spare
     clkbuf* clock delaybuf* clock clkload* clock clock_balance* clock *_clock_buffer clock
     input* port output* port scan_en_* scan-enable
     rebuffer* repair split* repair wire* repair max_cap* repair max_length* repair
@@ -35,6 +36,7 @@ proc is_hold {inst} {
 set cells {}
 set kinds {}
 set clock_masters {}
+set spare_masters {}
 set total 0
 set physical 0
 foreach inst [$block getInsts] {
@@ -56,6 +58,9 @@ foreach inst [$block getInsts] {
   if {$kind eq "clock"} {
     dict incr clock_masters [$master getName]
   }
+  if {$kind eq "spare"} {
+    dict incr spare_masters [$master getName]
+  }
 }
 
 puts [format "%-28s %8s" unit cells]
@@ -64,12 +69,15 @@ foreach unit [lsort [dict keys $cells]] {
 }
 puts [format "%-28s %8d" "placed cells" $total]
 puts [format "%-28s %8d" "taps and fill" $physical]
-foreach kind {hold clock port scan-enable repair} {
+foreach kind {hold clock port scan-enable repair spare} {
   set count [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
   puts [format "added %-22s %8d" $kind $count]
 }
 foreach master [lsort [dict keys $clock_masters]] {
   puts [format "clock cell %-23s %8d" $master [dict get $clock_masters $master]]
+}
+foreach master [lsort [dict keys $spare_masters]] {
+  puts [format "spare cell %-23s %8d" $master [dict get $spare_masters $master]]
 }
 
 # hold buffers on SRAM inputs: every hold buffer in a chain that ends on an SRAM input pin

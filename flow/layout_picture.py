@@ -1,8 +1,9 @@
 """Picture of the routed layout from its GDS: signal layers M2 to M7, one colour each, with the SRAM outlines drawn
 from their LEF (the SRAM has no GDS of its own). The supply straps on M8 and M9 are left out, since they would
-cover the rest.
+cover the rest. With the spare cells' record, each spare cluster is marked by a black box grown by 1.5 um, so that
+it shows at this scale.
 
-    layout_picture.py GDS SRAM_LEF LAYER_PROPERTIES PNG
+    layout_picture.py GDS SRAM_LEF LAYER_PROPERTIES PNG [SPARE_RECORD]
 """
 import re
 import sys
@@ -11,6 +12,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds_file, sram_lef, layer_properties, png_file = sys.argv[1:5]
+spare_record = sys.argv[5] if len(sys.argv) > 5 else None
 
 layout = db.Layout()
 layout.read(gds_file)
@@ -32,6 +34,22 @@ for instance in top.each_inst():
 if not outlines:
     sys.exit("no SRAM instance in the GDS")
 
+# spare clusters
+marker = layout.layer(201, 0)
+clusters = 0
+if spare_record:
+    with open(spare_record) as record:
+        for line in record:
+            fields = line.split()
+            if fields and fields[0] == "cluster":
+                if len(fields) != 8 or fields[3] != "box":
+                    sys.exit(f"unexpected line in {spare_record}: {line.strip()}")
+                left, bottom, right, top_edge = (float(value) for value in fields[4:8])
+                top.shapes(marker).insert(db.DBox(left - 1.5, bottom - 1.5, right + 1.5, top_edge + 1.5))
+                clusters += 1
+    if not clusters:
+        sys.exit(f"no cluster in {spare_record}")
+
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.active_cellview().cell = top
@@ -43,7 +61,14 @@ shown = 0
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    if node.source_layer == 200:
+    if node.source_layer == 201:
+        node.visible = True
+        node.fill_color = 0x000000
+        node.frame_color = 0x000000
+        node.dither_pattern = 0
+        node.width = 2
+        shown += 1
+    elif node.source_layer == 200:
         node.visible = True
         node.fill_color = 0xc07020
         node.frame_color = 0x804010
@@ -59,7 +84,7 @@ while not iterator.at_end():
     else:
         node.visible = False
     iterator.next()
-if shown < 7:
+if shown < 7 + (1 if clusters else 0):
     sys.exit(f"only {shown} layers to show")
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -68,4 +93,4 @@ view.set_config("cell-box-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1000, 1290)
-print(f"{png_file}: {outlines} SRAM outlines, {shown} layers")
+print(f"{png_file}: {outlines} SRAM outlines, {clusters} spare clusters, {shown} layers")

@@ -158,9 +158,10 @@ proc place_cluster {name size centre_x centre_y} {
   return [list $cells [list $left $bottom $right [expr {$y + $::row_height}]]]
 }
 
-# ties
-# Every input goes to the cluster's own tie cells. The flip-flops' clock, data, scan input and scan enable are tied
-# low, so they sit on no chain and no clock tree.
+# ties and clocks
+# Every input goes to the cluster's own tie cells but the flip-flops' clock pins. Those join the ring clock in the
+# ring node's area and the core clock elsewhere, before the trees are built, since the timer counts a register
+# without a clock as unconstrained. Their data, scan input and scan enable are tied low, so they sit on no chain.
 proc tie_cluster {name cells} {
   set ties {}
   foreach inst $cells {
@@ -177,7 +178,11 @@ proc tie_cluster {name cells} {
     if {$kind in {TIEHIx1 TIELOx1}} continue
     set level [expr {$kind in $::spare_tied_high ? "high" : "low"}]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} continue
+      if {[string match SDFH* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+        $iterm connect [[$::block findBTerm $clock] getNet]
+      } else {
         $iterm connect [dict get $ties $level]
       }
     }
