@@ -16,7 +16,8 @@ a=$1 b=$2 out=${3:-build/compare}
 mkdir -p "$(dirname "$out")"
 launch=${OPENROAD_LAUNCH:-openroad}
 files="flow/synth/attn_tile.v flow/2_floorplan.odb flow/3_macros.odb flow/4_pins.odb flow/5_grid.odb flow/6_taps.odb
-flow/7_scan.odb flow/8_global.odb flow/9_stitched.odb flow/scan_chains_placed.txt flow/10_legal.odb flow/10_placed.odb
+flow/7_scan.odb flow/8_global.odb flow/9_stitched.odb flow/scan_chains_placed.txt flow/9_spares.odb flow/spare_clusters.txt
+flow/10_legal.odb flow/10_placed.odb
 flow/11_tree.odb flow/11_restitched.odb flow/scan_chains.txt flow/11_legal.odb flow/11_cts.odb flow/12_groute.odb flow/13_route.odb flow/13_route.spef flow/14_eco.odb
 flow/15_final.odb flow/final/attn_tile.def flow/final/attn_tile.v flow/final/attn_tile.spef flow/final/attn_tile.gds
 views/attn_tile.gds views/attn_tile.lef views/attn_tile.v views/attn_tile_SS_late.lib views/attn_tile_SS_early.lib
