@@ -12,6 +12,7 @@ include scripts/view_checks.mk
 include scripts/context.mk
 include scripts/repeat.mk
 include scripts/power_up.mk
+include scripts/spares.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
 
@@ -49,7 +50,8 @@ SIGNOFF_RECORD ?= --record
 OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative scan-record-negative \
 	scan-restitch-guard-negative four-state four-state-negative \
 	check-lef check-lef-negative check-liberty check-liberty-negative check-context check-context-negative \
-	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative power-up power-up-negative
+	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative check-spares check-spares-negative \
+	power-up power-up-negative
 
 .PHONY: signoff
 signoff: layout

@@ -14,6 +14,15 @@ set spare_kinds {
 }
 set spare_flavour ASAP7_75t_L
 
+# clusters by region, with their size and count
+# The counts follow from the pitch below over the floorplan's regions, so a change to either must be made here too.
+set spare_clusters {
+  east {full 10}
+  ring {full 2}
+  channel {full 3}
+  strip {half 6}
+}
+
 # NOR and OAI inputs are tied high, which leaves their series p-channel devices off, and every other input low
 set spare_tied_high {NOR2x1 OAI22x1}
 

@@ -33,7 +33,7 @@ make sync-random sync-random-negative size-hold size-hold-negative bench-cases-n
 	> build/ci/handshake.log 2>&1 &
 handshake_job=$!
 
-step flow make flow-ci
+step flow make flow-ci check-spares check-spares-negative
 step early make early-ci
 
 wait $function_job

@@ -61,7 +61,7 @@ doc/releases.rst.
 ## Using it
 
     make ci            # landing checks of .ci/run: model, unit benches, sign-off function checks, handshake
-                       # checks, flow through detailed placement, floorplan check and signoff --early
+                       # checks, flow through detailed placement, floorplan and spare checks and signoff --early
     make synth         # synthesis with the per-unit cell table
     make place         # flow through detailed placement
     make unit          # unit benches of the lane, softmax unit and normalizer
@@ -72,6 +72,9 @@ doc/releases.rst.
     make power-up      # test short from ones and random power-up states
     make power-up-negative
                        # a reset that sets out_valid or ld_ready must fail at the first judged edge
+    make check-spares  # spare cells of the placed or final database against flow/spare_plan.tcl and their record
+    make check-spares-negative
+                       # a database with an open spare input and a removed cluster must fail on both
     make cts           # clock tree (11_tree.odb), scan restitch (11_restitched.odb, scan_chains.txt),
                        # hold and setup repair (11_cts.odb)
     make route         # clock tree stages, global and detailed routing (build/flow/13_route.odb)
