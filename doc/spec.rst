@@ -652,9 +652,8 @@ builder stops on a dont_touch flip-flop.
 A spare flip-flop is clocked from the start. Its clock pin joins ``ring_clk`` in the ring node's area and ``clk``
 elsewhere before the trees are built, so it hangs on a leaf with the registers around it, and the 36 spare
 flip-flops add 0.6% to the sinks of the trees. With its clock pin tied, the timer's check_setup reports it as an
-unclocked register, which the sign-off command's constraint check does not allow. Its data, scan
-input and scan enable are tied low, so it stands on no scan chain and starts no timing path, and its output is
-unloaded. The scan chain check does not reach it. A fix that uses a spare flip-flop keeps its clock, connects its data
+unclocked register, which the sign-off command's constraint check does not allow. Its data, scan input and scan
+enable are tied low, so it stands on no scan chain and starts no timing path, and its output is unloaded. The scan chain check does not reach it. A fix that uses a spare flip-flop keeps its clock, connects its data
 pin, and either links it into the nearest chain (scan input from one flip-flop's output, its output to the next one's
 scan input, scan enable from the nearest scan-enable net, and the chain record rewritten) or leaves it off the chains
 as an untested register, which the fix's record must state.

@@ -6,7 +6,7 @@ export DESIGN_NAME = attn_tile
 export DESIGN_NICKNAME = attn_tile
 
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-# the RTL carries concurrent assertions, which only the slang frontend reads
+# the RTL carries assertions in SystemVerilog, which the slang frontend reads and drops
 export SYNTH_HDL_FRONTEND = slang
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
