@@ -13,6 +13,24 @@ The earlier runs stand as they were recorded:
 - rel-bf02f6c, the first attempt at release 1.3, SIGNOFF FAIL on setup and gate-level simulation
   (runs/release_1_3.rst)
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 6b92099 (run rel-6b92099), signed off. It keeps the layout of release 1.3 (commit 22b04c4)
+and corrects the testbench, which judged the core ports at power-up one edge before the reset had cleared them. The
+port checks of the first reset start at the fifth edge that samples ``rst_n`` low, and every later reset is judged as
+before. Two own checks hold the window (``make power-up`` and ``make power-up-negative``), and the interface and
+integration documents say what the ports show at power-up. From 1,000 random initial states the command's gate-level
+benches of release 1.3 failed 35 times on the synthesis netlist and 51 times on the final one, and the corrected bench
+failed on none of them (runs/release_1_3_1.rst).
+
+``make signoff`` of rel-6b92099, from a clean clone with ``build/`` a link to an empty folder on 8 threads, exited 0:
+all 21 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). ``signoff run
+signoff/attn_tile.toml --release`` on that build gave SIGNOFF PASS (29 groups passed). ``scripts/compare_builds.sh``
+found the build equal to a clean build of 22b04c4 in all 35 files that it compares. The drc group has been through
+all 320 windows of its GDS, with no judged marker, over 55 complete runs (the release's own draw and 53 further
+seeds).
+
 Release 1.3
 -----------
 

@@ -4,6 +4,7 @@ watts), for one run or two runs side by side.
     power_by_kind.py NAME=INSTANCES_TSV [NAME=INSTANCES_TSV]
 
 Kinds, by the names and cells that the flow gives:
+  spare      spare cells of the metal-only change plan (spare_*), flip-flops and ties included
   clock      the clock trees' buffers (clkbuf*, clkload*, delaybuf*, clock_balance*, SRAM clock copies) and ICG cells
   register   scan flip-flops (SDFH*)
   buffer     other buffers and delay cells (BUF*, HB*): hold, port, scan enable and repair buffers
@@ -18,10 +19,12 @@ import re
 import sys
 
 CLOCK_NAME = re.compile(r"(^|[/|])(clkbuf|clkload|delaybuf|clock_balance)|_clock_buffer$")
-KINDS = ["clock", "register", "buffer", "SRAM", "fill", "logic"]
+KINDS = ["spare", "clock", "register", "buffer", "SRAM", "fill", "logic"]
 
 
 def kind(instance, cell):
+    if instance.startswith("spare_"):
+        return "spare"
     if cell.startswith("ICG") or CLOCK_NAME.search(instance):
         return "clock"
     if cell.startswith("SDFH"):

@@ -25,9 +25,11 @@ $encoder end
 puts "strap and wire of [$net getName] added at x $x"
 
 # every standard cell as its SLVT twin
+# The spare gates are dont_touch, and odb refuses to change their master, so the flag is cleared first.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+  $inst setDoNotTouch 0
   set twin [$db findMaster ${stem}SL]
   if {$twin ne "NULL" && [$inst swapMaster $twin]} {
     incr swapped
