@@ -435,17 +435,21 @@ for {set chain 0} {$chain < 9} {incr chain} {
   result [expr {$strays == 0}] "chain $chain on $clock ($strays flops on another clock)"
   result [expr {$last ni $first_stages}] "chain $chain ends at [$last getName], no synchroniser first stage"
 }
+# spare flip-flops stand on no chain until a metal-only change links them
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDFH* [$master getName]]} {
+  if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [$master getName]]} {
     incr scan_flops
   } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
-result [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] "$scan_flops scan flops, [dict size $chained] on chains"
+result [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] "$scan_flops scan flops, [dict size $chained] on chains ($spare_flops spare flip-flops not counted)"
 result [expr {[llength $plain_flops] == 0}] "no register without scan ([lrange $plain_flops 0 4])"
 
 puts "$passes passed, $failures failed"
