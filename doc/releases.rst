@@ -1,10 +1,10 @@
 Release history
 ===============
 
-Release 1.3 (commit 22b04c4, run rel-22b04c4) is signed off. Releases 1.2.1 (commit 65b71f6), 1.2 (commit 15b8a6c)
-and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed over as not
-signed off. The RTL is frozen at commit c9918b8 (section RTL freeze). Release 1.3.1 (commit 6b92099) keeps release 1.3's
-layout and corrects the testbench's power-up window (runs/release_1_3_1.rst).
+Release 1.4 (commit b319ed7, run rel-b319ed7) is signed off and adds spare cells for metal-only changes
+(runs/release_1_4.rst). Releases 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2 (commit
+15b8a6c) and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed
+over as not signed off. The RTL is frozen at commit c9918b8 (section RTL freeze).
 
 The earlier runs stand as they were recorded:
 
@@ -12,6 +12,7 @@ The earlier runs stand as they were recorded:
 - closure-pass-6, SIGNOFF PASS from a build made in three steps in one clone (runs/closure_pass_3.rst)
 - rel-bf02f6c, the first attempt at release 1.3, SIGNOFF FAIL on setup and gate-level simulation
   (runs/release_1_3.rst)
+- rel-fca595c, the first run of release 1.4, one own check's bad input not built (runs/release_1_4.rst)
 
 Release 1.3.1
 -------------

@@ -35,3 +35,7 @@ build-22b04c4,22b04c4,2026-12-22,"make final and make views from a clean clone, 
 power-up-states,6b92099,2026-12-22,"gate-level benches of release 1.3's bench and the corrected bench from 1,000 random initial states on both netlists of build-22b04c4: 35 (synthesis) and 51 (final) failures with release 1.3's bench, none with the corrected bench",1,,,,,,,,,release_1_3_1.rst
 rel-6b92099,6b92099,2026-12-22,sign-off (make signoff from a clean clone; 21 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS),1,47754 + taps and fill,145.9 x 189.3,55.5,+3.3,0,+3.7 (FF); +9.8 (SS),0,0 router and 0 DRC markers,release_1_3_1.rst
 drc-seeds-3,6b92099,2026-12-22,"drc group alone (--only drc) with 53 seeds chosen from seeds 1 to 505 screened on build-22b04c4, run to their end on the GDS of rel-6b92099; all 55 complete runs with the release's own draw passed; all 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_3_1.rst
+spares-trial,a66c5be,2026-12-22,"flow from rel-6b92099's 9_stitched.odb with the spare stage to GDS; its databases equal rel-b319ed7's; GDS of the drc seeds",1,48246 + taps and fill,145.9 x 189.3,55.7,+4.3,0,+5.1 (FF),0,0 router markers,release_1_4.rst
+rel-fca595c,fca595c,2026-12-23,"make signoff from a clean clone: 22 of 23 own checks pass (check-targets-negative could not build its bad database on the dont_touch spares), sign-off run stopped; --release on its build SIGNOFF PASS",1,48246 + taps and fill,145.9 x 189.3,55.7,+4.3,0,+5.3 (FF); +10.5 (SS),0,0 router and 0 DRC markers,release_1_4.rst
+rel-b319ed7,b319ed7,2026-12-23,sign-off (make signoff from a clean clone; 23 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS; equal to rel-fca595c in 37 files),1,48246 + taps and fill,145.9 x 189.3,55.7,+4.3,0,+5.3 (FF); +10.5 (SS),0,0 router and 0 DRC markers,release_1_4.rst
+drc-seeds-4,b319ed7,2026-12-23,"drc group alone (--only drc) with 43 seeds chosen from seeds 1 to 286 screened on spares-trial's GDS, run to their end on that GDS (equal to rel-b319ed7's); all 45 complete runs with the release's own draw passed; 295 of 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_4.rst
