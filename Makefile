@@ -51,7 +51,7 @@ OWN_CHECKS = check-targets check-targets-negative scan-shift scan-shift-negative
 	scan-restitch-guard-negative four-state four-state-negative \
 	check-lef check-lef-negative check-liberty check-liberty-negative check-context check-context-negative \
 	sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative check-spares check-spares-negative \
-	power-up power-up-negative
+	power-up power-up-negative power-up-assert-negative
 
 .PHONY: signoff
 signoff: layout

@@ -1,6 +1,7 @@
 {
   "top": "attn_tile",
   "files": [
+    "rtl/attn_checks_pkg.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/core_reset.sv",

@@ -324,6 +324,11 @@ Both resets are synchronised in their own domain by two flip-flops. Every other 
 none, since the ASAP7 scan flip-flops have no reset pin. The core's internal reset is stretched by 32 cycles after the
 synchroniser releases it, and the ring node sees the core-in-reset bit through a synchroniser.
 
+The RTL's assertions, all in the core domain, are judged once the core's internal reset has been seen high at a
+``clk`` edge, and not from the power-up state before it. The flag that says so, ``attn_checks_pkg::reset_acted``, is
+simulation state: only the pass actions of assertions write it, and synthesis drops assertion statements with their
+actions, so the netlist does not depend on it. It is one flag for a whole simulation.
+
 Every flip-flop is a scan flip-flop. After synthesis each of the 6,134 flip-flops is rebuilt as the SDFH cell of its
 drive and threshold voltage, and after global placement they are stitched by location into eight chains on ``clk``
 and one on ``ring_clk``, so that placement sees the scan wires. Once the clock trees are built, the chains are

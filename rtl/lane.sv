@@ -289,12 +289,16 @@ module lane (
     end
   end
 
+  // checks, judged once the core domain's reset has acted (attn_checks_pkg)
+  import attn_checks_pkg::reset_acted;
   always_ff @(posedge clk) begin
+    assert (!reset_acted || rst !== 1'bx)
+      reset_acted <= reset_acted || rst === 1'b1;
     if (!rst) begin
-      assert (!weights_ahead[15]);
-      assert (!(weight_pop && weight_count == 2'd0));
-      assert (!(weight_push && !weight_pop && weight_count == 2'd2));
-      assert (!(resolve_active && valid_s2 && value_s2));
+      assert (!reset_acted || !weights_ahead[15]);
+      assert (!reset_acted || !(weight_pop && weight_count == 2'd0));
+      assert (!reset_acted || !(weight_push && !weight_pop && weight_count == 2'd2));
+      assert (!reset_acted || !(resolve_active && valid_s2 && value_s2));
     end
   end
 

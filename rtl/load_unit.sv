@@ -141,10 +141,13 @@ module load_unit (
       load_error <= 1'b0;
   end
 
-  // checks
+  // checks, judged once the core domain's reset has acted (attn_checks_pkg)
+  import attn_checks_pkg::reset_acted;
   always_ff @(posedge clk) begin
+    assert (!reset_acted || rst !== 1'bx)
+      reset_acted <= reset_acted || rst === 1'b1;
     if (!rst)
-      assert (!(beat_valid && q_second));
+      assert (!reset_acted || !(beat_valid && q_second));
   end
 
 endmodule

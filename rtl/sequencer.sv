@@ -349,12 +349,15 @@ module sequencer #(
     end
   end
 
-  // checks
+  // checks, judged once the core domain's reset has acted (attn_checks_pkg)
+  import attn_checks_pkg::reset_acted;
   always_ff @(posedge clk) begin
+    assert (!reset_acted || rst !== 1'bx)
+      reset_acted <= reset_acted || rst === 1'b1;
     if (!rst) begin
-      assert (!pair_acc_done || acc_outstanding);
-      assert (!pair_taken || pair_valid);
-      assert (LANES == 1 || !score_work || !q_pair[6]);
+      assert (!reset_acted || !pair_acc_done || acc_outstanding);
+      assert (!reset_acted || !pair_taken || pair_valid);
+      assert (!reset_acted || LANES == 1 || !score_work || !q_pair[6]);
     end
   end
 

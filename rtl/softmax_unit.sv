@@ -362,10 +362,14 @@ module softmax_unit (
     pair_row_nan <= row_nan;
   end
 
-  // every second-pass score is at most the row maximum
+  // every second-pass score is at most the row maximum; judged once the core domain's reset has acted
+  // (attn_checks_pkg)
+  import attn_checks_pkg::reset_acted;
   always_ff @(posedge clk) begin
+    assert (!reset_acted || rst !== 1'bx)
+      reset_acted <= reset_acted || rst === 1'b1;
     if (!rst && fixed_valid && fixed_pass2 && !stall) begin
-      assert (signed'(fixed_score) <= signed'(maximum));
+      assert (!reset_acted || signed'(fixed_score) <= signed'(maximum));
     end
   end
 

@@ -63,9 +63,13 @@ module sram_wrap (
       word_read <= macro_word;
   end
 
+  // checks, judged once the core domain's reset has acted (attn_checks_pkg)
+  import attn_checks_pkg::reset_acted;
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en));
-    assert (rst || !word_known || read_last || rd_data == word_read);
+    assert (!reset_acted || rst !== 1'bx)
+      reset_acted <= reset_acted || rst === 1'b1;
+    assert (!reset_acted || !(rd_en && wr_en));
+    assert (!reset_acted || rst || !word_known || read_last || rd_data == word_read);
   end
 
 endmodule

@@ -30,6 +30,7 @@ step four-state make four-state four-state-negative
 make function-ci > build/ci/function.log 2>&1 &
 function_job=$!
 make sync-random sync-random-negative size-hold size-hold-negative bench-cases-negative power-up power-up-negative \
+	power-up-assert-negative \
 	> build/ci/handshake.log 2>&1 &
 handshake_job=$!
 

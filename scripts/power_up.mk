@@ -1,9 +1,10 @@
 POWER_UP_BUILD = $(CHECKS_BUILD)/power_up
 
 # Registers and the bench's uninitialised variables start from ones or from random values (--x-initial unique).
-# The RTL's assertions are left out because they are not gated by the reset: from a random power-up state some of
-# them fail at the first edge, before the reset has acted. The ports are judged by the bench alone.
-POWER_UP_VERILATOR = $(subst --assert ,--no-assert ,$(HANDSHAKE_VERILATOR)) --x-initial unique
+# The RTL's assertions are compiled in: they are judged once the core domain's reset has acted (attn_checks_pkg),
+# so a power-up state before it is not judged, and any assertion that fails after it fails the run. The ports are
+# judged by the bench.
+POWER_UP_VERILATOR = $(HANDSHAKE_VERILATOR) --x-initial unique
 POWER_UP_BENCH = tb/attn_tile_tb.sv sim/models/clock_gate_cell.sv sim/models/fakeram_256x128.sv
 POWER_UP_SEEDS = 1 2 3 4 5 6 7 8
 POWER_UP_STARTS = "zeros|" "ones|+verilator+rand+reset+1" "seed1|+verilator+rand+reset+2 +verilator+seed+1"
@@ -60,4 +61,50 @@ power-up-negative: $(POWER_UP_BUILD)/out_valid/bench $(POWER_UP_BUILD)/ld_ready/
 			fi; \
 		done; \
 	done; \
+	exit $$status
+
+# The assertions judge from the reset on. Two bad inputs:
+# - sram_word_unheld.patch passes the macro's word through without its hold register: the read-word assertion of
+#   sram_wrap must fail after the reset has acted, from every start;
+# - checks_judged_from_power_up.patch starts the package's flag at 1, so the assertions judge the power-up state:
+#   from the random start of seed 1 an assertion must fail at time 0, before any reset has acted. This is what the
+#   flag keeps out of make power-up.
+$(POWER_UP_BUILD)/word_unheld/sram_wrap.sv: tests/cases/sram_word_unheld.patch rtl/sram_wrap.sv
+	$(call power_up_patched,$@,rtl/sram_wrap.sv,$<)
+
+$(POWER_UP_BUILD)/word_unheld/bench: $(POWER_UP_BENCH) $(HANDSHAKE_RTL) $(POWER_UP_BUILD)/word_unheld/sram_wrap.sv
+	$(call power_up_bench,$@,$(patsubst rtl/sram_wrap.sv,$(POWER_UP_BUILD)/word_unheld/sram_wrap.sv,$(HANDSHAKE_RTL)))
+
+$(POWER_UP_BUILD)/from_power_up/attn_checks_pkg.sv: tests/cases/checks_judged_from_power_up.patch \
+		rtl/attn_checks_pkg.sv
+	$(call power_up_patched,$@,rtl/attn_checks_pkg.sv,$<)
+
+$(POWER_UP_BUILD)/from_power_up/bench: $(POWER_UP_BENCH) $(HANDSHAKE_RTL) \
+		$(POWER_UP_BUILD)/from_power_up/attn_checks_pkg.sv
+	$(call power_up_bench,$@,$(patsubst rtl/attn_checks_pkg.sv,$(POWER_UP_BUILD)/from_power_up/attn_checks_pkg.sv,\
+		$(HANDSHAKE_RTL)))
+
+.PHONY: power-up-assert-negative
+power-up-assert-negative: $(POWER_UP_BUILD)/word_unheld/bench $(POWER_UP_BUILD)/from_power_up/bench
+	status=0; \
+	line=$$(grep -n "assert (.*rd_data == word_read);" $(POWER_UP_BUILD)/word_unheld/sram_wrap.sv | cut -d: -f1); \
+	if [ -z "$$line" ]; then echo "no read-word assertion in the patched sram_wrap.sv"; exit 1; fi; \
+	for start in $(POWER_UP_STARTS); do \
+		name=$${start%%|*}; args=$${start#*|}; log=$(POWER_UP_BUILD)/word_unheld/$$name.log; \
+		$(POWER_UP_BUILD)/word_unheld/bench +test=short $$args > $$log 2>&1; \
+		if grep -q "^BENCH PASS" $$log; then \
+			echo "PASSED: the bench took a read word without its hold register, from $$name (log $$log)"; status=1; \
+		elif ! grep -m 1 "^\[[1-9][0-9]*\] %Error: sram_wrap.sv:$$line: Assertion failed" $$log; then \
+			echo "FAILED without the read-word assertion after time 0, from $$name (log $$log)"; \
+			grep -m 2 "Error" $$log; status=1; \
+		fi; \
+	done; \
+	log=$(POWER_UP_BUILD)/from_power_up/seed1.log; \
+	$(POWER_UP_BUILD)/from_power_up/bench +test=short +verilator+rand+reset+2 +verilator+seed+1 > $$log 2>&1; \
+	if grep -q "^BENCH PASS" $$log; then \
+		echo "PASSED: assertions judged from power-up passed from seed 1 (log $$log)"; status=1; \
+	elif ! grep -m 1 "^\[0\] %Error: .*Assertion failed" $$log; then \
+		echo "FAILED without an assertion at time 0 when judged from power-up (log $$log)"; \
+		grep -m 2 "Error" $$log; status=1; \
+	fi; \
 	exit $$status

@@ -5,8 +5,8 @@ PYTHON ?= python3
 UNIT_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	-j $(UNIT_THREADS)
 UNIT_CELLS = tests/unit/icg_model.sv rtl/clock_gate.sv
-LANE_SOURCES = rtl/lane.sv rtl/mul_array.sv rtl/score_tree.sv rtl/value_acc.sv rtl/softmax_unit.sv
-SOFTMAX_SOURCES = rtl/softmax_unit.sv
+LANE_SOURCES = rtl/attn_checks_pkg.sv rtl/lane.sv rtl/mul_array.sv rtl/score_tree.sv rtl/value_acc.sv rtl/softmax_unit.sv
+SOFTMAX_SOURCES = rtl/attn_checks_pkg.sv rtl/softmax_unit.sv
 
 .PHONY: unit unit-lane unit-softmax unit-clean
 

@@ -72,9 +72,12 @@ doc/releases.rst.
     make size-hold     # every bench run, checking that HEAD_SIZE and KEY_COUNT are held
     make bench-cases-negative
                        # each check of where requests meet, outcome turned around (+break=NAME), must fail
-    make power-up      # test short from ones and random power-up states
+    make power-up      # test short from ones and random power-up states, with the RTL's assertions
     make power-up-negative
                        # a reset that sets out_valid or ld_ready must fail at the first judged edge
+    make power-up-assert-negative
+                       # an SRAM word without its hold register must fail at its assertion after the reset, and
+                       # assertions judged from power-up must fail at time 0
     make check-spares  # spare cells of the placed or final database against flow/spare_plan.tcl and their record
     make check-spares-negative
                        # a database with an open spare input and a removed cluster must fail on both
@@ -130,9 +133,6 @@ address randomization off.
 
 - The drc group has checked 295 of the 320 windows of release 1.4's GDS (runs/release_1_4.rst); the
   rest, mostly over the SRAM columns, wait for more seeds.
-- The RTL's assertions are not gated by the reset and fail from some random power-up states before the reset acts; no
-  gating was found that keeps the synthesis netlist and passes the design check, so the power-up checks compile
-  without them (runs/release_1_4.rst).
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
   (Spare cells), not written. Spare flip-flops are on no scan chain until a change links them.
 - Skew is 78.7 ps at SS against 80 ps, the worst signal slew 314.5 ps against 320 ps and the clock slew 57.9 ps
