@@ -1,10 +1,12 @@
 Release history
 ===============
 
-Release 1.4 (commit b319ed7, run rel-b319ed7) is signed off and adds spare cells for metal-only changes
-(runs/release_1_4.rst). Releases 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2 (commit
-15b8a6c) and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed
-over as not signed off. The RTL is frozen at commit c9918b8 (section RTL freeze).
+Release 1.4 (commit 0af92e2, run rel-0af92e2) is signed off. It adds spare cells for metal-only changes and judges
+the RTL's assertions once the core domain's reset has acted, with the synthesis netlist and the layout unchanged by the
+latter (runs/release_1_4.rst). Releases 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2
+(commit 15b8a6c) and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was
+handed over as not signed off. The RTL is frozen at commit c9918b8 but for the assertions' gate of commit 0af92e2
+(section RTL freeze).
 
 The earlier runs stand as they were recorded:
 
@@ -13,6 +15,8 @@ The earlier runs stand as they were recorded:
 - rel-bf02f6c, the first attempt at release 1.3, SIGNOFF FAIL on setup and gate-level simulation
   (runs/release_1_3.rst)
 - rel-fca595c, the first run of release 1.4, one own check's bad input not built (runs/release_1_4.rst)
+- rel-b319ed7, release 1.4's spare cells without the assertions' gate, SIGNOFF PASS; the layout of rel-0af92e2 is
+  equal to it (runs/release_1_4.rst)
 
 Release 1.3.1
 -------------
@@ -199,5 +203,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c9918b8, the RTL of the first full pass. From there an RTL change needs a reason from a
-report, a review or a failing test. At 52% starting utilization the outline is a die of 150.228 x 193.590 um
-(29,082.6 um2) around a core of 145.908 x 189.270 um (27,616.0 um2).
+report, a review or a failing test. The one change since is commit 0af92e2, whose reason is the failing power-up test of
+release 1.3.1 (runs/release_1_3_1.rst): every assertion is judged once the core domain's reset has acted, through a flag
+that only assertions read and write, and synthesis gives the same netlist as from c9918b8, byte for byte. At 52%
+starting utilization the outline is a die of 150.228 x 193.590 um (29,082.6 um2) around a core of 145.908 x 189.270 um
+(27,616.0 um2).

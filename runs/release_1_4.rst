@@ -2,8 +2,10 @@ Release 1.4: spare cells for metal-only changes
 ===============================================
 
 Release 1.4 adds 474 spare cells in 21 clusters, planned from the floorplan (doc/spec.rst, Spare cells), and holds
-every target of release 1.3 with them. The RTL of commit c9918b8 is unchanged. The flow gains one stage after scan
-stitching (flow/spares.tcl, database ``9_spares.odb``), and an own check holds the final database to the plan.
+every target of release 1.3 with them. The flow gains one stage after scan stitching (flow/spares.tcl, database
+``9_spares.odb``), and an own check holds the final database to the plan. The RTL of commit c9918b8 changes only in
+its assertions, which are judged once the core domain's reset has acted (commit 0af92e2); synthesis gives the same
+netlist byte for byte, and the layout is the same. The release is commit 0af92e2, run rel-0af92e2.
 
 ================= ===================================================================================================
 run               what it was
@@ -12,9 +14,12 @@ spares-trial      the flow from ``9_stitched.odb`` of rel-6b92099 (release 1.3.1
                   the new flow does not change) to GDS, with the spare stage, in a working copy of the flow of
                   commits a66c5be to fca595c; its GDS is the one that the drc seeds below ran on
 rel-fca595c       ``make signoff`` from a clean clone of fca595c, then ``--release`` on its build
-rel-b319ed7       ``make signoff`` from a clean clone of b319ed7, then ``--release`` on its build: the release
+rel-b319ed7       ``make signoff`` from a clean clone of b319ed7, then ``--release`` on its build: the spare cells
+                  without the assertions' gate
+rel-0af92e2       ``make signoff`` from a clean clone of 0af92e2, then ``--release`` on its build: the release
 drc-seeds-4       the drc group alone (``--only drc``, each run with its own ``--out``) with seeds on the GDS of
                   spares-trial
+drc-seeds-5       the same with further seeds on the GDS of rel-b319ed7
 ================= ===================================================================================================
 
 The spare stage
@@ -85,11 +90,12 @@ On the bad database::
 Release 1.3 against release 1.4
 -------------------------------
 
-Release 1.3's figures are those of rel-6b92099 (release 1.3.1, the same layout as rel-22b04c4). Power is the sign-off
-command's at TT over the workload, and rests on the SRAMs' stated 3 mW: an estimate.
+Release 1.3's figures are those of rel-6b92099 (release 1.3.1, the same layout as rel-22b04c4). Release 1.4's are those
+of rel-0af92e2, whose sign-off figures and every compared file equal rel-b319ed7's. Power is the sign-off command's at
+TT over the workload, and rests on the SRAMs' stated 3 mW: an estimate.
 
 =================================== ============================= =============================
-figure                              release 1.3 (rel-6b92099)     release 1.4 (rel-b319ed7)
+figure                              release 1.3 (rel-6b92099)     release 1.4 (rel-0af92e2)
 =================================== ============================= =============================
 spare cells                         none                          474: INVx2 72, NAND2x1 72,
                                                                   NOR2x1 72, AOI22x1 36,
@@ -124,13 +130,16 @@ The drc group over the die
 --------------------------
 
 The drc group checks 64 of the die's 320 windows of 10 um a run, and ``--seed`` draws others, favouring windows dense
-with cells. The spare cells change the GDS, so release 1.3.1's seeds could not be reused. Seeds 1 to 286 were started
-on the GDS of spares-trial (the drc group alone, ``-j 1``), their 64 window files were read once written, and each
-run was stopped there, with no verdict. Those draws hold 314 of the 320 windows; none of them drew (column, row) 2,3,
-2,18, 4,4, 8,5, 8,15 or 9,3, all over the SRAM columns. Seeds were then run to their end on the same GDS (the drc
-group alone, ``-j 2``, each with its own ``--out``) in the greedy order of the windows that each adds, beside the
-release's own draw (``make signoff`` and ``--release``, whose draw is the same). The table and the map are the output
-of ``scripts/drc_windows.py`` over the complete runs, in the order that they ended::
+with cells. The spare cells change the GDS, so release 1.3.1's seeds could not be reused. Seeds were first screened:
+each was started with the drc group alone (``-j 1``) on the GDS of spares-trial (seeds 1 to 286) or of rel-b319ed7
+(seeds 287 to 560), its 64 window files were read once written, and the run was stopped there, with no verdict.
+Windows over the SRAM columns are drawn seldom: six of them were in none of the first 286 draws, and the last two,
+(column, row) 2,3 and 4,4, first came up in seeds 468 and 477. Seeds were then run to their end (the drc group alone,
+``-j 2``, each with its own ``--out``) in the greedy order of the windows that each adds, beside the release's own
+draw (``make signoff`` and ``--release``, whose draw is the same): 43 seeds on the GDS of spares-trial (drc-seeds-4)
+and 20 on that of rel-b319ed7 (drc-seeds-5). Both GDS files equal rel-0af92e2's shape by shape (see The release
+run). The table and the map are the output of ``scripts/drc_windows.py`` over the complete runs, the release's draw
+from rel-0af92e2 first, then the seeds in the order that they ended::
 
     run                  verdict   judged   stock  windows  new  union
     attn_tile            pass           0   26704       64   64     64
@@ -178,84 +187,140 @@ of ``scripts/drc_windows.py`` over the complete runs, in the order that they end
     drc_seed_144         pass           0   26782       64    2    291
     drc_seed_139         pass           0   26175       64    2    293
     drc_seed_163         pass           0   27219       64    2    295
-    union 295 of 320
-      19  #.##############
-      18  ##.##.##########
+    drc_seed_172         pass           0   25543       64    2    297
+    drc_seed_271         pass           0   25008       64    2    299
+    drc_seed_218         pass           0   26655       64    2    301
+    drc_seed_44          pass           0   25149       64    1    302
+    drc_seed_101         pass           0   26676       64    1    303
+    drc_seed_315         pass           0   25859       64    2    305
+    drc_seed_119         pass           0   25572       64    1    306
+    drc_seed_121         pass           0   26002       64    1    307
+    drc_seed_150         pass           0   26273       64    1    308
+    drc_seed_173         pass           0   25874       64    1    309
+    drc_seed_186         pass           0   25083       64    1    310
+    drc_seed_195         pass           0   27722       64    1    311
+    drc_seed_468         pass           0   26259       64    2    313
+    drc_seed_201         pass           0   26123       64    1    314
+    drc_seed_240         pass           0   26759       64    1    315
+    drc_seed_262         pass           0   26937       64    1    316
+    drc_seed_257         pass           0   27615       64    1    317
+    drc_seed_289         pass           0   26030       64    1    318
+    drc_seed_462         pass           0   26084       64    1    319
+    drc_seed_477         pass           0   23779       64    1    320
+    union 320 of 320
+      19  ################
+      18  ################
       17  ################
       16  ################
-      15  ####.###.#######
-      14  ##.#####.#######
-      13  ####..##########
+      15  ################
+      14  ################
+      13  ################
       12  ################
       11  ################
       10  ################
        9  ################
        8  ################
        7  ################
-       6  ####.####.######
-       5  ########.#######
-       4  ####.####.######
-       3  ##.######.######
-       2  ########.#######
-       1  ####..#.#.#####.
-       0  #######..#####.#
-    not checked (column, row): 1,19 2,3 2,14 2,18 4,1 4,4 4,6 4,13 4,15 5,1 5,13 5,18 7,0 7,1 8,0 8,2 8,5 8,14 8,15 9,1 9,3 9,4 9,6 14,0 15,1
+       6  ################
+       5  ################
+       4  ################
+       3  ################
+       2  ################
+       1  ################
+       0  ################
 
-All 45 complete runs passed with no judged marker, and 295 of the 320 windows have been through the deck. The markers
-in the rules that stock blocks break, which are not judged, numbered 24,291 to 27,516 a run. The runs were stopped
-when the session's time ran out, so 25 windows are not checked: 16 more screened seeds would bring the union to 314,
-and the last six need seeds beyond 286. No seed was run to its end and left out of the table, and no screened seed
-has a verdict.
+All 65 complete runs passed with no judged marker, and every one of the 320 windows has been through the deck. The
+markers in the rules that stock blocks break, which are not judged, numbered 23,779 to 27,722 a run. No seed was run
+to its end and left out of the table, and no screened seed has a verdict.
 
 The RTL's assertions at power-up
 --------------------------------
 
 The RTL's eleven immediate assertions (``lane.sv``, ``load_unit.sv``, ``sequencer.sv``, ``softmax_unit.sv``,
-``sram_wrap.sv``) are judged at every edge where the synchronised reset ``rst`` is low. Before the reset synchroniser
-has flushed, ``rst`` is a power-up value too, so an assertion can fire on power-up state. With the assertions compiled
-into the power-up bench (test ``short``, seeds 1 to 1,000 of ``--x-initial unique``), 599 of 1,000 runs of the
-present RTL fail at the first or second edge, every one before the reset has acted: ``sram_wrap.sv`` lines 67 and 68
-(206 and 333 runs), ``lane.sv`` (35), ``sequencer.sv`` (16), ``load_unit.sv`` (5) and ``softmax_unit.sv`` (4).
+``sram_wrap.sv``) were judged at every edge where the synchronised reset ``rst`` was low, and two in ``sram_wrap.sv``
+at every edge. Before the reset synchroniser has flushed, ``rst`` is a power-up value too, so an assertion could fire
+on power-up state. With the assertions compiled into the power-up bench (test ``short``, seeds 1 to 1,000 of
+``--x-initial unique``), 599 of 1,000 runs of b319ed7's RTL failed at the first or second edge, every one before the
+reset had acted: ``sram_wrap.sv`` lines 67 and 68 (206 and 333 runs), ``lane.sv`` (35), ``sequencer.sv`` (16),
+``load_unit.sv`` (5) and ``softmax_unit.sv`` (4). Release 1.3.1 therefore compiled the power-up checks with
+``--no-assert``.
 
-The change asked for judges each assertion only once its domain's reset has acted and changes nothing else. Two forms
-were built and run, and neither can be released:
+The change asked for judges each assertion only once its domain's reset has acted and changes nothing else. Three
+forms were built; the third is in the release (commit 0af92e2):
 
 ============================================ ============================== =================================
 form                                         synthesis against release 1.3  ``make function-ci``
 ============================================ ============================== =================================
-a flag ``reset_seen``, set at the first edge  differs: ``lane`` 522 to 521   passes (lock, design, bench,
-with ``rst`` high, gating each assertion,     cells, ``softmax_unit`` 1,636  coverage, mutants)
-seen by every tool                            to 1,706, ``value_acc`` 9,994
+a flag register ``reset_seen`` in each unit,  differs: ``lane`` 522 to 521   passes (lock, design, bench,
+set at the first edge with ``rst`` high,      cells, ``softmax_unit`` 1,636  coverage, mutants)
+gating each assertion                         to 1,706, ``value_acc`` 9,994
                                               to 9,988
 the same flag and gate hidden from synthesis  byte-equal                     fails: the design check's
 by ```ifndef SYNTHESIS``                                                     ``rtl/tool_switches`` names the
                                                                              five flags as code that one tool
                                                                              reads and another does not
+one flag in a package, ``attn_checks_pkg``,   byte-equal                     passes, with the same two control
+written only by the pass actions of                                          survivors as release 1.4's run
+assertions, read only by assertions                                          (``rtl/lane.sv`` lines 200, 152)
 ============================================ ============================== =================================
 
-Synthesis drops the flag, but creating and removing it changes the order in which Yosys holds the design, and the
-mapping follows that order, in untouched modules too (``value_acc``). Only hiding the assertion statements themselves
-left the netlist equal. With either form compiled in, ``make power-up`` passed, 0 of 1,000 seeds failed, and no
-assertion fired after the reset had acted. A probe that broke one asserted condition after the reset (a pop of the
-empty weight FIFO, and an SRAM read word without its hold register) failed at its assertion from zeros, ones and a
-random seed, so the gated assertions still judge.
+The slang frontend gives every variable of a module a driver (a ``$buf`` from its start value), even one that only
+assertions read and write, and its options drop assertion statements with their actions (``--ignore-assertions``).
+The unused variable and its driver are removed again, but the removal reorders the module's wires, and the mapping
+follows that order, in untouched modules too (``value_acc``); that is how the first form and a flag variable inside
+each unit changed the netlist. A package variable is created only where synthesised code uses it, and none does, so
+with the third form the canonical netlist of synthesis and ``build/flow/synth/attn_tile.v`` are byte-equal to release
+1.3's (``cmp`` in a working clone, and again in the release run below).
 
-Forms without a flag, where only assertion statements are hidden from synthesis, need a property that holds at every
-cycle since the reset (``rst ##1 !rst [*1:$] |-> COND``, ``rst |=> (COND until rst)``, ``always``, ``s_eventually``,
-goto repetition, ``throughout``). Verilator 5.046, which runs the bench and the power-up checks, refuses each of them
-as unsupported, and refuses concurrent assertions inside ``always`` blocks. Icarus Verilog 13, which runs the
-four-state check, cannot parse an implication at all. ``$assertoff`` at time 0 and ``$asserton`` at the reset runs in
-Verilator, but Icarus cannot run it and the slang frontend of synthesis refuses it.
+In each of the five units, one assertion, ``assert (!reset_acted || rst !== 1'bx) reset_acted <= reset_acted || rst
+=== 1'b1;``, runs at every ``clk`` edge: its pass action raises the flag at the first edge with ``rst`` high, and the
+assertion itself holds ``rst`` known from then on, which is new. Every one of the eleven assertions gained
+``!reset_acted ||`` in front of its condition, and nothing else changed in them. The flag starts at 0 whatever start
+values the simulator gives (a declaration's initial value, which ``--x-initial unique`` keeps). Icarus Verilog cannot
+assign a package variable by its qualified name, so each unit imports it.
 
-The RTL is therefore unchanged, the power-up checks stay compiled with ``--no-assert``, and the item stays on the open
-list. Neither form is part of the release.
+Evidence, on commit 0af92e2:
+
+- ``make power-up``, now compiled with ``--assert``: passes from ones and the eight random seeds.
+- The same bench, test ``short`` with seeds 1 to 1,000 of ``+verilator+rand+reset+2``: 1,000 ``BENCH PASS``, no
+  assertion message.
+- ``make power-up-assert-negative`` (new, in ``make signoff`` and CI): the SRAM wrapper with its read word passed
+  through without the hold register (``tests/cases/sram_word_unheld.patch``) fails at the read-word assertion at
+  142 ns, after the reset, from zeros, ones and seed 1; the package with the flag starting at 1
+  (``tests/cases/checks_judged_from_power_up.patch``), that is the assertions judged from power-up, fails at time 0
+  from seed 1. The check itself was seen to fail once, with both bad inputs replaced by the unpatched files: it
+  printed ``PASSED: the bench took a read word without its hold register`` for the three starts and ``PASSED:
+  assertions judged from power-up passed from seed 1``, and exited 2.
+- ``make four-state`` and its negative test (Icarus), ``make unit``, the handshake checks and ``make function-ci``
+  pass.
+
+The flag is one for a whole simulation: in a simulation of several tiles, the first tile's reset opens the judging in
+all of them. No assertion failed after the reset in any of these runs.
 
 The release run
 ---------------
 
-``make signoff`` of b319ed7 (run rel-b319ed7), from a clean clone with ``build/`` a symbolic link to an empty folder,
-on 8 threads, ran for 1 h 32 min on a machine shared with the drc seeds and ended without an error from make. The 23
-own checks passed, ``check-spares`` and ``check-spares-negative`` among them, and the sign-off command gave::
+``make signoff`` of 0af92e2 (run rel-0af92e2), from a clean clone with ``build/`` a symbolic link to an empty folder,
+on 8 threads, ran for 1 h 34 min on a machine shared with the drc seeds. Make printed no error, and all 24 own checks
+passed, ``power-up`` with the assertions compiled in and the new ``power-up-assert-negative`` among them; the sign-off
+command gave::
+
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, written to runs/signoff.csv, are the same as rel-b319ed7's. ``signoff run signoff/attn_tile.toml
+--release -j 4 --out build/signoff/release`` on the same build, started once its GDS was written::
+
+    SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``scripts/compare_builds.sh`` held rel-0af92e2 to rel-b319ed7, a clean build of the release commit before the
+assertions' gate: all 37 files were equal (``BUILDS EQUAL``), from the synthesis netlist and every database to the
+GDS (shape by shape), the SPEF files (but their date lines), the abstract and the four Liberty views. The layout
+picture drawn from rel-0af92e2's GDS is byte-equal to the one committed from rel-b319ed7.
+
+The earlier run: ``make signoff`` of b319ed7 (run rel-b319ed7), from a clean clone with ``build/`` a symbolic link to an
+empty folder, on 8 threads, ran for 1 h 32 min on a machine shared with the drc seeds and ended without an error from
+make. The 23 own checks passed, ``check-spares`` and ``check-spares-negative`` among them, and the sign-off command
+gave::
 
     SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -264,11 +329,11 @@ GDS was written::
 
     SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``scripts/compare_builds.sh`` held rel-b319ed7 to rel-fca595c, a clean build of the commit before it, which differs
-from b319ed7 only in a test script, a report script and documents. Every database from synthesis to the final one, the spare record,
-both scan chain records, both netlists, the SPEF files (but their date lines), the GDS (shape by shape), the abstract
-and the four Liberty views were equal (37 files compared, ``BUILDS EQUAL``). The 28 files that spares-trial also has
-(it wrote no views) were equal to rel-b319ed7's as well, its GDS shape by shape.
+``scripts/compare_builds.sh`` held rel-b319ed7 to rel-fca595c, a clean build of the commit before it, which differs from
+b319ed7 only in a test script, a report script and documents. Every database from synthesis to the final one, the spare
+record, both scan chain records, both netlists, the SPEF files (but their date lines), the GDS (shape by shape), the
+abstract and the four Liberty views were equal (37 files compared, ``BUILDS EQUAL``). The 28 files that spares-trial
+also has (it wrote no views) were equal to rel-b319ed7's as well, its GDS shape by shape.
 
 The CI of b319ed7 (``.ci/run`` on a clean clone, with an empty ``HOME``) failed in its flow step: the floorplan
 check, which runs in CI alone, counted the 36 spare flip-flops among the scan flip-flops that must stand on a chain
@@ -282,6 +347,8 @@ What went unchecked
 
 - No metal-only change has been made with the spares, so the reach of 32 um and the budget of 100 ps rest on the
   derivation in doc/spec.rst, not on a routed change.
-- The drc seeds ran on the GDS of spares-trial, which equals the release's shape by shape (see The release run).
-- 25 of the 320 windows of release 1.4's GDS have not been through the drc group (see The drc group over the die).
+- The drc seeds ran on the GDS of spares-trial and of rel-b319ed7, both equal to the release's shape by shape (see
+  The release run); only the release's own draw ran on rel-0af92e2's GDS itself.
+- The assertions' flag is one for a whole simulation, so a simulation of several tiles judges all of them from the
+  first tile's reset on.
 - The power-up runs use test ``short`` alone, as in release 1.3.1.

@@ -7,56 +7,57 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run rel-b319ed7 (release 1.4, commit b319ed7, from a clean clone). Signal wires are drawn on M2
-(blue), M3 (green), M4 (red), M5 (orange), M6 (purple) and M7 (teal), the six SRAMs (brown) stand in two rows at the
-west with their pins facing east, and the 21 spare cell clusters are marked in black, each box grown by 1.5 um so that
-it shows. No M7 shape lies on the bands of tracks kept for the chip's buses. The supply straps on M8 and M9 are not
-drawn. The picture is made from the run's GDS by `flow/layout_picture.py` (`make layout-picture`).
+The routed tile of run rel-0af92e2 (release 1.4, commit 0af92e2, from a clean clone; the picture is byte-equal to
+the one drawn from rel-b319ed7). Signal wires are drawn on M2 (blue), M3 (green), M4 (red), M5 (orange), M6 (purple)
+and M7 (teal), the six SRAMs (brown) stand in two rows at the west with their pins facing east, and the 21 spare cell
+clusters are marked in black, each box grown by 1.5 um so that it shows. No M7 shape lies on the bands of tracks
+kept for the chip's buses. The supply straps on M8 and M9 are not drawn. The picture is made from the run's GDS by
+`flow/layout_picture.py` (`make layout-picture`).
 
 ## Targets and results
 
-Figures from run rel-b319ed7 (runs/release_1_4.rst): the layout of commit b319ed7 from a clean clone, the own checks
+Figures from run rel-0af92e2 (runs/release_1_4.rst): the layout of commit 0af92e2 from a clean clone, the own checks
 of its `make signoff` and the sign-off command's `--release` run on that build, unless the row names another source.
 Timing through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +4.3 ps (sign-off); +20.0 ps at global route | rel-b319ed7 |
-| hold at FF, 8 ps uncertainty | no negative slack | +5.3 ps at FF, +10.5 ps at SS (sign-off) | rel-b319ed7 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-b319ed7 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 36.5 ps of the mean clock arrival (limit 41.65 ps) | rel-b319ed7 |
-| core-domain skew | 80 ps | 78.7 ps at SS, 55.4 ps at FF (own check on extracted parasitics); 70.6 ps by the command | rel-b319ed7 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 57.9 ps; signal pins at most 314.5 ps against 320 ps at SS, none over | rel-b319ed7 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-b319ed7 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-b319ed7 |
-| SLVT share | at most 35% of cells | 13,540 of 48,202 cells (28.1%), not counting tap, fill and decap cells (own check) | rel-b319ed7 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,971 M7 shapes) | rel-b319ed7 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.23% on VDD, 0.90% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-b319ed7 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on the 64 windows of the release's draw; LVS passes. Further seeds on the same GDS: see Current release | rel-b319ed7; drc-seeds-4 |
-| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.32 ps of derated flat timing (own check); two joined tiles on the views at most 0.85 ps better than flat on any joining path (own check, 1 ps allowed) | rel-b319ed7 |
-| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters, 1.0% of the placed cells and 0.8% of the cell area; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-b319ed7 |
-| size | about 51,000 placed cells | 48,246 placed cells (474 spare, 346 hold, 510 clock, 484 port, 328 scan enable and 692 repair cells), 45,351 from synthesis | rel-b319ed7 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-b319ed7 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-b319ed7 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +4.3 ps (sign-off); +20.0 ps at global route | rel-0af92e2 |
+| hold at FF, 8 ps uncertainty | no negative slack | +5.3 ps at FF, +10.5 ps at SS (sign-off) | rel-0af92e2 |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-0af92e2 |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 36.5 ps of the mean clock arrival (limit 41.65 ps) | rel-0af92e2 |
+| core-domain skew | 80 ps | 78.7 ps at SS, 55.4 ps at FF (own check on extracted parasitics); 70.6 ps by the command | rel-0af92e2 |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 57.9 ps; signal pins at most 314.5 ps against 320 ps at SS, none over | rel-0af92e2 |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-0af92e2 |
+| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-0af92e2 |
+| SLVT share | at most 35% of cells | 13,540 of 48,202 cells (28.1%), not counting tap, fill and decap cells (own check) | rel-0af92e2 |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,971 M7 shapes) | rel-0af92e2 |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.23% on VDD, 0.90% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-0af92e2 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break on all 320 windows, over the release's draw and 63 further seeds on GDS files equal to it; LVS passes | rel-0af92e2; drc-seeds-4, drc-seeds-5 |
+| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.32 ps of derated flat timing (own check); two joined tiles on the views at most 0.85 ps better than flat on any joining path (own check, 1 ps allowed) | rel-0af92e2 |
+| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters, 1.0% of the placed cells and 0.8% of the cell area; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-0af92e2 |
+| size | about 51,000 placed cells | 48,246 placed cells (474 spare, 346 hold, 510 clock, 484 port, 328 scan enable and 692 repair cells), 45,351 from synthesis | rel-0af92e2 |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-0af92e2 |
+| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-0af92e2 |
 
 ## Current release
 
-**Release 1.4 is commit b319ed7 (run rel-b319ed7).** It adds 474 spare cells for metal-only changes in 21 clusters
+**Release 1.4 is commit 0af92e2 (run rel-0af92e2).** It adds 474 spare cells for metal-only changes in 21 clusters
 on a grid of at most 32 um over every standard-cell region, planned from the floorplan and the tile's control logic
 (doc/spec.rst, Spare cells): inverters, NAND, NOR, AOI, OAI, AO22, XOR, XNOR, buffers and the chains' scan
 flip-flop, all LVT, with their own tie cells. A stage after scan stitching places them (flow/spares.tcl), and
 `make check-spares` holds the final database to the plan. Every target of release 1.3 holds (table above and
-runs/release_1_4.rst, which sets the two releases side by side), but the drc group has not yet been through
-every window of the new GDS. The RTL is unchanged.
+runs/release_1_4.rst, which sets the two releases side by side). The RTL's assertions are judged once the core
+domain's reset has acted, through a flag that only assertions read and write (rtl/attn_checks_pkg.sv), so `make
+power-up` runs with them compiled in; synthesis gives the same netlist as release 1.3's, byte for byte.
 
-`make signoff` of rel-b319ed7, from a clean clone with `build/` a link to an empty folder on 8 threads, ended without
-an error: all 23 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
+`make signoff` of rel-0af92e2, from a clean clone with `build/` a link to an empty folder on 8 threads, ended without
+an error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
 signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). `scripts/compare_builds.sh`
-found the build equal to a clean build of the commit before it (fca595c, which differs only in a test script, a
-report script and documents) in all 37 files that it compares. The drc group has been through 295 of the 320 windows
-of its GDS, over 45 complete runs (the release's own draw and 43 further seeds), each passing with no judged marker.
-Commit b8b4084 after the release corrects the floorplan check that runs in CI alone, which counted the spare
-flip-flops as scan flip-flops off the chains; the layout and `make signoff` do not read it.
+found the build equal to rel-b319ed7, a clean build of the commit that carried the spare cells without the assertions'
+gate, in all 37 files that it compares. The drc group has been through all 320 windows of the GDS, over 65 complete
+runs (the release's own draw and 63 further seeds, on GDS files equal to the release's shape by shape), each passing
+with no judged marker.
 
 Release 1.3.1 (commit 6b92099) stays signed off as released. The history of releases 1.0 to 1.3.1 is in
 doc/releases.rst.
@@ -131,8 +132,6 @@ address randomization off.
 
 ## Open items
 
-- The drc group has checked 295 of the 320 windows of release 1.4's GDS (runs/release_1_4.rst); the
-  rest, mostly over the SRAM columns, wait for more seeds.
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
   (Spare cells), not written. Spare flip-flops are on no scan chain until a change links them.
 - Skew is 78.7 ps at SS against 80 ps, the worst signal slew 314.5 ps against 320 ps and the clock slew 57.9 ps
