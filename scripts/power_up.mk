@@ -84,6 +84,16 @@ $(POWER_UP_BUILD)/from_power_up/bench: $(POWER_UP_BENCH) $(HANDSHAKE_RTL) \
 	$(call power_up_bench,$@,$(patsubst rtl/attn_checks_pkg.sv,$(POWER_UP_BUILD)/from_power_up/attn_checks_pkg.sv,\
 		$(HANDSHAKE_RTL)))
 
+# a run of a bad input must end without BENCH PASS and print the line that names its failure:
+# log file, pattern of that line, what passed, what is missing (no commas in the arguments)
+define power_up_expect_failure
+if grep -q "^BENCH PASS" $(1); then \
+	echo "PASSED: $(strip $(3)) (log $(1))"; status=1; \
+elif ! grep -m 1 "$(2)" $(1); then \
+	echo "FAILED without $(strip $(4)) (log $(1))"; grep -m 2 "Error" $(1); status=1; \
+fi
+endef
+
 .PHONY: power-up-assert-negative
 power-up-assert-negative: $(POWER_UP_BUILD)/word_unheld/bench $(POWER_UP_BUILD)/from_power_up/bench
 	status=0; \
@@ -92,19 +102,12 @@ power-up-assert-negative: $(POWER_UP_BUILD)/word_unheld/bench $(POWER_UP_BUILD)/
 	for start in $(POWER_UP_STARTS); do \
 		name=$${start%%|*}; args=$${start#*|}; log=$(POWER_UP_BUILD)/word_unheld/$$name.log; \
 		$(POWER_UP_BUILD)/word_unheld/bench +test=short $$args > $$log 2>&1; \
-		if grep -q "^BENCH PASS" $$log; then \
-			echo "PASSED: the bench took a read word without its hold register, from $$name (log $$log)"; status=1; \
-		elif ! grep -m 1 "^\[[1-9][0-9]*\] %Error: sram_wrap.sv:$$line: Assertion failed" $$log; then \
-			echo "FAILED without the read-word assertion after time 0, from $$name (log $$log)"; \
-			grep -m 2 "Error" $$log; status=1; \
-		fi; \
+		$(call power_up_expect_failure,$$log,^\[[1-9][0-9]*\] %Error: sram_wrap.sv:$$line: Assertion failed,\
+			the bench took a read word without its hold register from $$name,\
+			the read-word assertion after time 0 from $$name); \
 	done; \
 	log=$(POWER_UP_BUILD)/from_power_up/seed1.log; \
 	$(POWER_UP_BUILD)/from_power_up/bench +test=short +verilator+rand+reset+2 +verilator+seed+1 > $$log 2>&1; \
-	if grep -q "^BENCH PASS" $$log; then \
-		echo "PASSED: assertions judged from power-up passed from seed 1 (log $$log)"; status=1; \
-	elif ! grep -m 1 "^\[0\] %Error: .*Assertion failed" $$log; then \
-		echo "FAILED without an assertion at time 0 when judged from power-up (log $$log)"; \
-		grep -m 2 "Error" $$log; status=1; \
-	fi; \
+	$(call power_up_expect_failure,$$log,^\[0\] %Error: .*Assertion failed,\
+		assertions judged from power-up passed from seed 1,an assertion at time 0 when judged from power-up); \
 	exit $$status
