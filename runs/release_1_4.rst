@@ -17,6 +17,7 @@ rel-fca595c       ``make signoff`` from a clean clone of fca595c, then ``--relea
 rel-b319ed7       ``make signoff`` from a clean clone of b319ed7, then ``--release`` on its build: the spare cells
                   without the assertions' gate
 rel-0af92e2       ``make signoff`` from a clean clone of 0af92e2, then ``--release`` on its build: the release
+rel-0af92e2-b     ``make layout`` from a second clean clone of 0af92e2, to compare
 drc-seeds-4       the drc group alone (``--only drc``, each run with its own ``--out``) with seeds on the GDS of
                   spares-trial
 drc-seeds-5       the same with further seeds on the GDS of rel-b319ed7
@@ -312,10 +313,16 @@ Its figures, written to runs/signoff.csv, are the same as rel-b319ed7's. ``signo
 
     SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``scripts/compare_builds.sh`` held rel-0af92e2 to rel-b319ed7, a clean build of the release commit before the
-assertions' gate: all 37 files were equal (``BUILDS EQUAL``), from the synthesis netlist and every database to the
-GDS (shape by shape), the SPEF files (but their date lines), the abstract and the four Liberty views. The layout
-picture drawn from rel-0af92e2's GDS is byte-equal to the one committed from rel-b319ed7.
+``make layout`` from a second clean clone of 0af92e2 (run rel-0af92e2-b, 8 threads, 56 min) wrote a build that
+``scripts/compare_builds.sh`` found equal to rel-0af92e2's in all 37 files (``BUILDS EQUAL``). The script also held
+rel-0af92e2 to rel-b319ed7, the clean build of b319ed7, the commit before the assertions' gate: all 37 files were equal
+(``BUILDS EQUAL``), from the synthesis netlist and every database to the GDS (shape by shape), the SPEF files (but their
+date lines), the abstract and the four Liberty views. The layout picture drawn from rel-0af92e2's GDS is byte-equal to
+the one committed from rel-b319ed7.
+
+Commit 42799a3, after the release, folds the two failure tests of ``power-up-assert-negative`` into one make macro,
+since the repeated-code listing showed them as the same shape; the flow does not read it. The check passed on the
+release RTL again, and failed with both bad inputs replaced by the unpatched files, as before.
 
 The earlier run: ``make signoff`` of b319ed7 (run rel-b319ed7), from a clean clone with ``build/`` a symbolic link to an
 empty folder, on 8 threads, ran for 1 h 32 min on a machine shared with the drc seeds and ended without an error from

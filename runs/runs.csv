@@ -41,3 +41,4 @@ rel-b319ed7,b319ed7,2026-12-23,sign-off (make signoff from a clean clone; 23 own
 drc-seeds-4,b319ed7,2026-12-23,"drc group alone (--only drc) with 43 seeds chosen from seeds 1 to 286 screened on spares-trial's GDS, run to their end on that GDS (equal to rel-b319ed7's); all 45 complete runs with the release's own draw passed; 295 of 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_4.rst
 rel-0af92e2,0af92e2,2026-12-23,sign-off (make signoff from a clean clone; 24 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS; equal to rel-b319ed7 in 37 files),1,48246 + taps and fill,145.9 x 189.3,55.7,+4.3,0,+5.3 (FF); +10.5 (SS),0,0 router and 0 DRC markers,release_1_4.rst
 drc-seeds-5,b319ed7,2026-12-23,"drc group alone (--only drc) with 20 seeds chosen from seeds 1 to 560 screened (287 to 560 on rel-b319ed7's GDS), run to their end on rel-b319ed7's GDS (equal to rel-0af92e2's); with drc-seeds-4 and the release's own draw, 65 complete runs passed; 320 of 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_4.rst
+rel-0af92e2-b,0af92e2,2026-12-23,"make layout from a second clean clone, to compare: equal to rel-0af92e2 in 37 files (BUILDS EQUAL)",1,48246 + taps and fill,145.9 x 189.3,55.7,,,,0,,release_1_4.rst

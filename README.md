@@ -51,13 +51,13 @@ runs/release_1_4.rst, which sets the two releases side by side). The RTL's asser
 domain's reset has acted, through a flag that only assertions read and write (rtl/attn_checks_pkg.sv), so `make
 power-up` runs with them compiled in; synthesis gives the same netlist as release 1.3's, byte for byte.
 
-`make signoff` of rel-0af92e2, from a clean clone with `build/` a link to an empty folder on 8 threads, ended without
-an error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
-signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). `scripts/compare_builds.sh`
-found the build equal to rel-b319ed7, a clean build of the commit that carried the spare cells without the assertions'
-gate, in all 37 files that it compares. The drc group has been through all 320 windows of the GDS, over 65 complete
-runs (the release's own draw and 63 further seeds, on GDS files equal to the release's shape by shape), each passing
-with no judged marker.
+`make signoff` of rel-0af92e2, from a clean clone with `build/` a link to an empty folder on 8 threads, ended without an
+error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
+signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). `scripts/compare_builds.sh` found
+the build equal in all 37 files that it compares to a second clean build of 0af92e2 (rel-0af92e2-b), and to rel-b319ed7,
+the clean build of the commit that carried the spare cells without the assertions' gate. The drc group has been through
+all 320 windows of the GDS, over 65 complete runs (the release's own draw and 63 further seeds, on GDS files equal to
+the release's shape by shape), each passing with no judged marker.
 
 Release 1.3.1 (commit 6b92099) stays signed off as released. The history of releases 1.0 to 1.3.1 is in
 doc/releases.rst.
@@ -132,6 +132,8 @@ address randomization off.
 
 ## Open items
 
+- The assertions' flag (rtl/attn_checks_pkg.sv) is one for a whole simulation: a simulation of several tiles would
+  judge all of them from the first tile's reset on (runs/release_1_4.rst).
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
   (Spare cells), not written. Spare flip-flops are on no scan chain until a change links them.
 - Skew is 78.7 ps at SS against 80 ps, the worst signal slew 314.5 ps against 320 ps and the clock slew 57.9 ps
