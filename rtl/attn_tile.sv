@@ -29,6 +29,7 @@ module attn_tile #(
 );
 
   logic                        rst;
+  logic                        port_rst;
   logic                        in_reset;
 
   logic                        start_req_ring;
@@ -76,6 +77,7 @@ module attn_tile #(
     .clk(clk),
     .rst_n(rst_n),
     .rst(rst),
+    .port_rst(port_rst),
     .in_reset(in_reset)
   );
 
@@ -139,6 +141,7 @@ module attn_tile #(
   load_unit u_load (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .ld_valid(ld_valid),
     .ld_ready(ld_ready),
@@ -324,6 +327,7 @@ module attn_tile #(
   ) u_norm (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .pair_valid(pair_valid),
     .pair_row_valid(pair_row_valid),

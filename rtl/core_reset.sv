@@ -2,6 +2,7 @@ module core_reset (
   input  logic clk,
   input  logic rst_n,
   output logic rst,
+  output logic port_rst,
   output logic in_reset
 );
 
@@ -28,6 +29,11 @@ module core_reset (
   always_ff @(posedge clk) begin
     rst <= !(pin_released && stretch[5]);
   end
+
+  // The port handshake registers are cleared from the synchroniser's output, one edge ahead of rst, so that they
+  // are low from the third edge counted from the first that samples rst_n low, the edge at which rst rises. They are
+  // released with rst.
+  assign port_rst = rst || !pin_released;
 
   assign in_reset = rst;
 

@@ -1,6 +1,7 @@
 module load_unit (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_rst,
   input  logic                   scan_en,
 
   input  logic                   ld_valid,
@@ -56,17 +57,21 @@ module load_unit (
   end
 
   // ready and accept
-  // A Q beat closes the port for the next cycle, so ld_kind takes one gate to the ready register.
+  // A Q beat closes the port for the next cycle, so ld_kind takes one gate to the ready register. ld_ready is
+  // cleared from the edge at which the core reset acts (port_rst), so no beat is taken after it. A beat taken at
+  // that edge or before is written whole: beat_valid and q_second have no reset, since each follows the port (a
+  // beat taken, then the first word of a Q beat), and the port is closed through the reset.
   assign q_pin_beat = ld_valid && ld_ready && ld_kind == KIND_Q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst)
       ld_ready <= 1'b0;
-      beat_valid <= 1'b0;
-    end else begin
+    else
       ld_ready <= !load_block && !q_pin_beat;
-      beat_valid <= ld_valid && ld_ready;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_valid <= ld_valid && ld_ready;
   end
 
   // q second word
@@ -74,10 +79,7 @@ module load_unit (
   assign q_first_addr = {beat_row[6:1], beat_half, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (rst)
-      q_second <= 1'b0;
-    else
-      q_second <= q_first;
+    q_second <= q_first;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module normalizer #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        port_rst,
   input  logic                        scan_en,
   input  logic                        pair_valid,
   input  logic [LANES-1:0]            pair_row_valid,
@@ -446,6 +447,7 @@ module normalizer #(
   ) u_buffer (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .write_valid(window_valid),
     .write_data(write_data),

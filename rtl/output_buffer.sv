@@ -3,6 +3,7 @@ module output_buffer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         write_valid,
   input  logic [63:0]  write_data,
@@ -112,18 +113,25 @@ module output_buffer #(
 
   // a taken beat is followed by one empty cycle, which costs nothing because beats are made at most one every
   // two cycles
+  // The port registers are cleared from the edge at which the core reset acts (port_rst), so that no beat is
+  // offered after it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
-      head_done <= 1'b0;
     end else begin
       out_valid <= out_valid ? !out_ready : complete != '0;
       if (pop) begin
         out_last <= entry_last[read_entry];
       end
-      head_done <= out_valid && out_ready && out_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_done <= 1'b0;
+    else
+      head_done <= out_valid && out_ready && out_last;
   end
 
 endmodule

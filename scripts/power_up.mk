@@ -45,8 +45,8 @@ power-up: $(POWER_UP_BUILD)/clean/bench
 	  for seed in $(POWER_UP_SEEDS); do echo "+test=short +verilator+rand+reset+2 +verilator+seed+$$seed"; done; } \
 		| $(HANDSHAKE_RUNS) $< $(POWER_UP_BUILD)/clean
 
-# A reset that sets out_valid or ld_ready must fail at cycle 4, the first edge that the bench judges after power-up
-# (the fifth that samples rst_n low), from every start.
+# A reset that sets out_valid or ld_ready must fail first at cycle 3, the first edge that the bench judges after
+# power-up (the fourth that samples rst_n low, the first after the reset has acted), from every start.
 power-up-negative: $(POWER_UP_BUILD)/out_valid/bench $(POWER_UP_BUILD)/ld_ready/bench
 	status=0; \
 	for port in out_valid ld_ready; do \
@@ -55,8 +55,8 @@ power-up-negative: $(POWER_UP_BUILD)/out_valid/bench $(POWER_UP_BUILD)/ld_ready/
 			$(POWER_UP_BUILD)/$$port/bench +test=short $$args > $$log 2>&1; \
 			if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \
 				echo "PASSED: the bench took a tile whose reset sets $$port, from $$name (log $$log)"; status=1; \
-			elif ! grep -m 1 "^ERROR.*, cycle 4, test .*: $$port high while the core is in reset" $$log; then \
-				echo "FAILED without the error at cycle 4 for $$port, from $$name (log $$log)"; \
+			elif ! grep -m 1 "^ERROR" $$log | grep "^ERROR.*, cycle 3, test .*: $$port high while the core is in reset"; then \
+				echo "FAILED without the error at cycle 3 first for $$port, from $$name (log $$log)"; \
 				grep -m 2 "^ERROR" $$log; status=1; \
 			fi; \
 		done; \

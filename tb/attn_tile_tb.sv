@@ -251,15 +251,15 @@ module attn_tile_tb;
     if (!rst_n && core_low_edges == 0)
       core_fall_edges = 0;
     // core_reset_seen starts the port checks, and stays set once the first reset has set it. The first reset begins
-    // at power-up, and the port registers hold their power-up values until the fourth edge that samples rst_n low
-    // clears them, so the checks start at the fifth such edge, which sees the cleared registers.
-    if (!rst_n && core_low_edges >= 4)
+    // at power-up, and the port registers hold their power-up values until the third edge that samples rst_n low
+    // clears them, so the checks start at the fourth such edge, which sees the cleared registers.
+    if (!rst_n && core_low_edges >= 3)
       core_reset_seen = 1'b1;
     core_reset_span = !rst_n || core_high_edges <= 35;
 
-    // The registered outputs may follow the synchronised reset one edge late. They are checked from four edges
-    // after the first edge that sees rst_n low until 33 edges after the first that sees it high.
-    core_reset_effect = core_fall_edges >= 4 && (!rst_n || core_high_edges <= 33);
+    // The reset acts at the third edge that samples rst_n low, and no port takes a transfer from then on. ld_ready
+    // and out_valid are checked from the fourth edge until 33 edges after the first that sees rst_n high.
+    core_reset_effect = core_fall_edges >= 3 && (!rst_n || core_high_edges <= 33);
 
     if (cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog: %0d cycles passed", cycle));
@@ -1240,26 +1240,45 @@ module attn_tile_tb;
     load_as_core_reset_begins();
   endtask
 
-  // A beat that rewrites V row 0 of single is taken at each of the first four edges that sample rst_n low. One taken
-  // at the third or fourth edge may be lost in part or in full, so each element of the run after the reset may come
-  // from the old row or from the beat. Earlier beats must be kept, and the rest of the head must be unchanged.
+  // A beat that rewrites V row 0 of single, and one that puts a NaN into the second word of its Q row 0, are offered
+  // at each of the first four edges that sample rst_n low. The reset acts at the third of them, so the beat must be
+  // taken at the first and second, may be taken at the third and must not be taken at the fourth. A beat that is
+  // taken is written whole: the V beat changes the row's results, and the Q beat turns every result into NaN, which
+  // it cannot do if its second word is lost. The rest of the head must be unchanged.
   task automatic load_as_core_reset_begins();
     logic [255:0] rewrite_beat;
+    logic [255:0] nan_beat;
+    logic [255:0] offered_beat;
     logic [127:0] rewrite_out [0:7];
     logic [127:0] single_out [0:7];
+    logic [127:0] nan_out [0:7];
+    logic [127:0] written_out [0:7];
+    logic [127:0] expected_out [0:7];
+    logic [1:0] kind;
+    int edge_index;
     logic taken;
     logic kept;
-    logic lost;
     string outcome;
 
     read_rewrite(rewrite_beat, rewrite_out);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       single_out[i] = out_words[i];
+      nan_out[i] = {8{16'h7fc0}};
+    end
+    nan_beat = q_words[0];
+    nan_beat[135:128] = 8'h7f;
     write_sizes(case_rows, case_keys);
     load_head(0, 1'b0);
-    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
-      if (edge_index > 1)
+    for (int offer = 0; offer < 8; offer++) begin
+      edge_index = offer % 4 + 1;
+      kind = offer < 4 ? 2'd2 : 2'd0;
+      offered_beat = kind == 2'd2 ? rewrite_beat : nan_beat;
+      for (int i = 0; i < 8; i++)
+        written_out[i] = kind == 2'd2 ? rewrite_out[i] : nan_out[i];
+      if (offer > 0) begin
         offer_one_beat(2'd2, 0, v_words[0]);
+        offer_one_beat(2'd0, 0, q_words[0]);
+      end
       fork
         begin
           @(negedge clk);
@@ -1274,36 +1293,32 @@ module attn_tile_tb;
           repeat (edge_index - 1)
             @(negedge clk);
           ld_valid = 1'b1;
-          ld_kind = 2'd2;
+          ld_kind = kind;
           ld_row = 7'd0;
           ld_half = 1'b0;
-          ld_data = rewrite_beat;
+          ld_data = offered_beat;
           @(posedge clk);
           taken = ld_ready;
           @(negedge clk);
           drive_idle_load();
         end
       join
-      if (!taken)
-        fail($sformatf("beat not taken at edge %0d of a core reset", edge_index));
+      if (!taken && edge_index <= 2)
+        fail($sformatf("beat not taken at edge %0d of a core reset, before the reset acts", edge_index));
+      if (taken && edge_index >= 4)
+        fail($sformatf("beat taken at edge %0d of a core reset, after the reset has acted", edge_index));
       wait_core_ready("after a core reset");
       wait_ring_cycles(4);
-      if (broken("reset_beat"))
-        expect_single(single_out, single_out);
-      else if (edge_index >= 3)
-        expect_single(single_out, rewrite_out);
-      else
-        expect_single(rewrite_out, rewrite_out);
+      for (int i = 0; i < 8; i++)
+        expected_out[i] = taken != broken("reset_beat") ? written_out[i] : single_out[i];
+      expect_single(expected_out, expected_out);
       write_register(ADDRESS_START, 16'(next_random()), 1'b0);
       finish_head(20);
       kept = 1'b1;
-      lost = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        kept &= delivered[i] == rewrite_out[i];
-        lost &= delivered[i] == single_out[i];
-      end
-      outcome = kept ? "kept" : lost ? "lost" : "kept in part";
-      $display("beat taken at edge %0d of a core reset: %s", edge_index, outcome);
+      for (int i = 0; i < 8; i++)
+        kept &= delivered[i] == written_out[i];
+      outcome = !taken ? "not taken" : kept ? "taken and kept" : "taken and lost";
+      $display("%s beat offered at edge %0d of a core reset: %s", kind == 2'd2 ? "V" : "Q", edge_index, outcome);
     end
     passed("load beat taken as a core reset begins");
   endtask

@@ -25,6 +25,7 @@ module normalizer_tb;
   ) dut (
     .clk(clk),
     .rst(rst),
+    .port_rst(rst),
     .scan_en(1'b0),
     .pair_valid(pair_valid),
     .pair_row_valid(pair_row_valid),
