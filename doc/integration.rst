@@ -130,15 +130,18 @@ the tile's insertion delay, so that the chip's tree can balance the tile's regis
 runs at 250 MHz and has no phase relation to ``clk``.
 
 Both resets may be driven asynchronously. Each must be held low for at least two cycles of its clock with the clock
-running. After ``rst_n`` rises, the first load beat can be taken at the 36th rising edge of ``clk`` after the first
-edge that samples it high (interface document, Clocks and resets).
+running. After power-up both resets must be applied, in either order, before the tile is used. The core reset acts at
+the third rising edge of ``clk`` counted from the first that samples ``rst_n`` low, whether or not ``rst_n`` is still
+low then, and the load and output ports take no beat after that edge. A load beat taken up to it is written whole,
+and the SRAMs keep their contents through the reset. After ``rst_n`` rises, the first load beat can be taken at the
+36th rising edge of ``clk`` after the first edge that samples it high (interface document, Clocks and resets).
 
 At power-up the tile's ports show their registers' power-up values until its resets have acted (interface document,
-Clocks and resets): the load and output ports until the fourth rising edge of ``clk`` that samples ``rst_n`` low,
-and the ring port until the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. Until those edges,
-with both clocks running, the DMA must ignore ``ld_ready``, the output receiver must ignore ``out_valid`` and
-``out_last``, and the next tile's ring node must ignore ``ring_out_valid`` and ``ring_out_data``, or each of them must
-be held in reset itself. Holding the tiles' resets and those of their neighbours low together for at least four
+Clocks and resets): the load and output ports up to the third rising edge of ``clk`` counted from the first that
+samples ``rst_n`` low, and the ring port up to the third rising edge of ``ring_clk`` counted from the first that samples
+``ring_rst_n`` low. Up to and including those edges, with both clocks running, the DMA must ignore ``ld_ready``, the
+output receiver must ignore ``out_valid`` and ``out_last``, and the next tile's ring node must ignore ``ring_out_valid``
+and ``ring_out_data``, or each of them must be held in reset itself. Holding the tiles' resets and those of their neighbours low together for at least four
 cycles of each clock, with the clocks running, meets this.
 
 Register ring

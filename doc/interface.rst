@@ -20,20 +20,24 @@ ring_rst_n in    ring reset, active low, asynchronous at the pin
 Each reset is synchronised in its own domain by two flip-flops. A reset must be held for at least two cycles of its
 own clock, with the clock running.
 
-The core reset takes effect at the third rising edge of ``clk`` that samples ``rst_n`` low, and ``ld_ready`` and
-``out_valid`` fall at the fourth. A load beat taken at the third or fourth edge may be lost. After ``rst_n`` rises,
-the core stays in reset for two synchronising cycles and then 32 more cycles, and ``ld_ready`` rises so that the first
-beat can be taken at the 36th rising edge after the first edge that samples ``rst_n`` high. The stretch makes sure
+The core reset takes effect at the third rising edge of ``clk`` counted from the first that samples ``rst_n`` low,
+whether or not ``rst_n`` is still low then. ``ld_ready`` and ``out_valid`` fall at that edge, so a load or output beat
+can be taken at the first three edges and at none after them. Every load beat that is taken is written whole. After
+``rst_n`` rises, the core stays in reset for two synchronising cycles and then 32 more cycles, and ``ld_ready`` rises so
+that the first beat can be taken at the 36th rising edge after the first edge that samples ``rst_n`` high. The stretch makes sure
 that the ring node has seen the core in reset, and has dropped any start request, before the core can take a new one
 (see Resets of one domain).
 
-The ring reset takes effect two ``ring_clk`` cycles after ``ring_rst_n`` falls and ends two cycles after it rises.
+A word at the first two rising edges of ``ring_clk`` counted from the first that samples ``ring_rst_n`` low is
+executed or forwarded. Words from the third such edge to the second edge that samples ``ring_rst_n`` high are lost, and
+the word at the third edge that samples it high is the first executed or forwarded.
 
 At power-up the port registers hold the values that they powered up with until the reset of their domain has acted
-on them, and those values mean nothing. ``ld_ready``, ``out_valid`` and ``out_last`` are defined, and low, from the
-fourth rising edge of ``clk`` that samples ``rst_n`` low; before it, ``ld_ready`` may read high and ``out_valid`` may
-offer a beat that is none. ``out_data`` is defined only while ``out_valid`` is high. ``ring_out_valid`` and
-``ring_out_data`` are defined, and low, from the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` low.
+on them, and those values mean nothing. ``ld_ready``, ``out_valid`` and ``out_last`` are cleared at the third rising
+edge of ``clk`` counted from the first that samples ``rst_n`` low, and are low at every later edge of the reset. Up to
+that edge ``ld_ready`` may read high and ``out_valid`` may offer a beat that is none. ``out_data`` is defined only while
+``out_valid`` is high. ``ring_out_valid`` and ``ring_out_data`` are cleared at the third rising edge of ``ring_clk``
+counted from the first that samples ``ring_rst_n`` low.
 Each edge is counted with the clock running from power-up. Every later reset acts at the same edges, and the ports
 hold defined values throughout it. ``scan_out`` is defined only in shift.
 
@@ -66,8 +70,8 @@ is element 32 x ``ld_half`` + i of the row.
 
 A beat of kind 3 is accepted, writes nothing and sets the load error bit of ``STATUS``. Rows of K and V beyond
 ``KEY_COUNT``, and Q rows beyond ``HEAD_SIZE``, are stored and not used. A beat that writes a row and half that was
-written before replaces the earlier data. The SRAM contents are not changed by either reset, but a beat taken as a core
-reset begins may be lost (see Clocks and resets), so the DMA must reload a head after a core reset.
+written before replaces the earlier data. The SRAM contents are not changed by either reset, and a beat taken as a core
+reset begins is written whole (see Clocks and resets).
 
 A run reads exactly the rows below the sizes that it captured at its start. A write that completes before the run
 starts is seen by it. Every accepted beat completes its writes before the first read of a run.
@@ -91,7 +95,7 @@ or repeated, and the array stalls when the output buffer and the normalizer are 
 
 A head of ``HEAD_SIZE`` rows gives 8 x ``HEAD_SIZE`` beats, row by row from row 0. Beat b of a row carries the row's
 output elements 8b to 8b+7. ``out_last`` is high on the last beat of the last row and low on every other beat. The
-normalizer produces at most one beat every two cycles, so ``out_valid`` is low at least every other cycle.
+normalizer produces at most one beat every two cycles, and ``out_valid`` is low in the cycle after each beat is taken.
 
 Register ring
 -------------
@@ -119,7 +123,7 @@ bits    field    description
 31:30   op       0 no operation, 1 read, 2 write, 3 reply
 29:24   hop      requests: tiles still to pass; replies: bit 29 is the error flag, 28:24 are zero
 23:16   address  register address
-15:0    data     write data, read data or zero
+15:0    data     write data, read data or zero; ignored in a read request
 ======= ======== =============================================================================
 
 A word of op 0 or op 3 is forwarded unchanged. A read or write whose hop count is not zero is forwarded with the hop
@@ -137,7 +141,7 @@ address name        access reset  content
 0x00    HEAD_SIZE   rw     64     query rows of the next run, 1 to 128, in bits 7:0
 0x01    KEY_COUNT   rw     64     keys of the next run, 1 to 128, in bits 7:0
 0x02    START       w      \-     any data: starts a run with the current sizes
-0x03    STATUS      r      0      bit 0 busy, bit 1 done, bit 2 error, bit 3 load error, bit 4 core in reset
+0x03    STATUS      r      \-     bit 0 busy, bit 1 done, bit 2 error, bit 3 load error, bit 4 core in reset
 ======= =========== ====== ====== ===========================================================================
 
 A read of ``HEAD_SIZE`` or ``KEY_COUNT`` returns the value in bits 7:0 and zero above.
@@ -154,6 +158,8 @@ bit     name           meaning
 3       load error     a beat of kind 3 was accepted since the last run started or core reset
 4       core in reset  the core is in reset, including its stretch
 ======= ============== =====================================================================================
+
+Bits 15:5 read as zero. A ring reset clears the error bit alone; the other bits follow the core.
 
 A read of ``STATUS`` replies with the bits and then clears the error bit. Busy, done, load error and core in reset
 reach the ring through two-stage synchronisers, so they lag the core by two to three ``ring_clk`` cycles. The pending
@@ -206,7 +212,7 @@ core reset alone             the run in progress ends, the pipeline and the outp
                              ``ld_ready`` are low until the stretch ends; the ring registers keep their values; ``STATUS``
                              reads core in reset, not busy, not done; a ``START`` is refused with the error flag until the
                              core leaves reset; a pending start is dropped and pending is cleared; no run starts by itself
-                             when the core leaves reset
+                             when the core leaves reset; done stays low after the reset until a run ends
 ring reset alone             ``HEAD_SIZE`` and ``KEY_COUNT`` return to 64, ``STATUS`` error clears, the start request and
                              pending clear; words on the ring during the reset are lost and ``ring_out_valid`` is low; a
                              run in progress continues to its end and delivers all of its output; a ring reset never
@@ -222,7 +228,7 @@ A ring reset does not cancel a ``START`` that was accepted before the reset took
 for at least one ring cycle, which the core always sees when it is idle and out of reset, so the run starts.
 
 After a core reset, the first beat offered at the edge where ``ld_ready`` rises is taken. After a ring reset, the word
-that arrives at the first edge after the reset ends is executed or forwarded.
+at the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` high is the first executed or forwarded.
 
 Where requests meet
 -------------------
@@ -255,9 +261,9 @@ kind 3 beat as a run starts          The order is free. A beat of kind 3 taken a
                                      the last two edges before ``ld_ready`` falls for the run
                                      leaves the load error bit set through the run. An
                                      earlier one is cleared by the start.
-beat taken as a core reset begins    A beat taken at the third or fourth edge that samples    ``core_reset``
-                                     ``rst_n`` low may be lost in part or in full (see Clocks
-                                     and resets).
+beat taken as a core reset begins    A beat can be taken at the first three edges counted     ``core_reset``
+                                     from the first that samples ``rst_n`` low and is written
+                                     whole. From the fourth, ``ld_ready`` is low.
 ==================================== ======================================================== ========================
 
 Ring registers
@@ -309,8 +315,8 @@ ring reset just after ``START``      The run starts (see Resets of one domain). 
                                      clears, and ``STATUS`` follows the core's busy and done.
 ring word during a ring reset        Lost, and ``ring_out_valid`` is low.                     ``ring_reset``
 first access after a reset           A load beat offered at the edge where ``ld_ready`` rises ``core_reset``,
-                                     is taken. A ring word that arrives at the first edge     ``ring_reset``
-                                     after the ring reset ends is executed or forwarded.
+                                     is taken. The ring word at the third edge that samples   ``ring_reset``
+                                     ``ring_rst_n`` high is the first executed or forwarded.
 both resets at once                  As each reset alone.                                     every run, idle at its
                                                                                               start; ``ring_reset``,
                                                                                               idle and during a run

@@ -322,7 +322,10 @@ error, core in reset, to ring                            most one ring cycle aft
 
 Both resets are synchronised in their own domain by two flip-flops. Every other flip-flop has a synchronous reset or
 none, since the ASAP7 scan flip-flops have no reset pin. The core's internal reset is stretched by 32 cycles after the
-synchroniser releases it, and the ring node sees the core-in-reset bit through a synchroniser.
+synchroniser releases it, and the ring node sees the core-in-reset bit through a synchroniser. ``ld_ready``,
+``out_valid`` and ``out_last`` are cleared from the synchroniser's output, one edge ahead of the internal reset, so
+the ports close at the edge at which the reset acts. The load unit's accepted-beat and Q second-word flags have no
+reset, because each only follows the port, so a beat taken at that edge or before is written whole.
 
 The RTL's assertions, all in the core domain, are judged once the core's internal reset has been seen high at a
 ``clk`` edge, and not from the power-up state before it. The flag that says so, ``attn_checks_pkg::reset_acted``, is
