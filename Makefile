@@ -13,6 +13,7 @@ include scripts/context.mk
 include scripts/repeat.mk
 include scripts/power_up.mk
 include scripts/spares.mk
+include scripts/doc_figures.mk
 
 .PHONY: all ci model-check cases cases-check unit function-ci early-ci
 

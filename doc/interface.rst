@@ -24,9 +24,9 @@ The core reset takes effect at the third rising edge of ``clk`` counted from the
 whether or not ``rst_n`` is still low then. ``ld_ready`` and ``out_valid`` fall at that edge, so a load or output beat
 can be taken at the first three edges and at none after them. Every load beat that is taken is written whole. After
 ``rst_n`` rises, the core stays in reset for two synchronising cycles and then 32 more cycles, and ``ld_ready`` rises so
-that the first beat can be taken at the 36th rising edge after the first edge that samples ``rst_n`` high. The stretch makes sure
-that the ring node has seen the core in reset, and has dropped any start request, before the core can take a new one
-(see Resets of one domain).
+that the first beat can be taken at the 36th rising edge after the first edge that samples ``rst_n`` high. The stretch
+makes sure that the ring node has seen the core in reset, and has dropped any start request, before the core can take a
+new one (see Resets of one domain).
 
 A word at the first two rising edges of ``ring_clk`` counted from the first that samples ``ring_rst_n`` low is
 executed or forwarded. Words from the third such edge to the second edge that samples ``ring_rst_n`` high are lost, and
@@ -162,8 +162,10 @@ bit     name           meaning
 Bits 15:5 read as zero. A ring reset clears the error bit alone; the other bits follow the core.
 
 A read of ``STATUS`` replies with the bits and then clears the error bit. Busy, done, load error and core in reset
-reach the ring through two-stage synchronisers, so they lag the core by two to three ``ring_clk`` cycles. The pending
-start covers that lag (see Start handshake).
+reach the ring through two-stage synchronisers, so they lag the core by two to three ``ring_clk`` cycles. In the core,
+busy and done change at the ``clk`` edge after the one that takes the last output beat, load error rises at the edge
+after the one that takes a kind 3 beat, and core in reset is high from the third edge of a core reset until the 34th
+edge after the first that samples ``rst_n`` high. The pending start covers the lag (see Start handshake).
 
 A request is refused, with the error flag in its reply and the error bit of ``STATUS`` set, when it is:
 
@@ -180,8 +182,10 @@ Start handshake
 
 An accepted ``START`` raises a start request towards the core and sets the pending bit. The core, when idle and out of
 reset, sees the request after its synchroniser, captures ``HEAD_SIZE`` and ``KEY_COUNT``, starts the run, raises busy
-and clears done in the same cycle, and raises its acknowledge. The ring node drops the request when it sees the
-acknowledge, and clears pending two ``ring_clk`` cycles later. The core drops the acknowledge when the request is gone.
+and clears done in the same cycle, and raises its acknowledge. ``ld_ready`` is low from the fifth rising edge of
+``clk`` after the ``ring_clk`` edge that executes the ``START``, or from the sixth when the request reaches the
+synchroniser too close to a ``clk`` edge. The ring node drops the request when it sees the acknowledge, and clears
+pending two ``ring_clk`` cycles later. The core drops the acknowledge when the request is gone.
 Busy reads 1 while pending is set or the synchronised acknowledge is high, so busy and done have crossed before either
 stops masking them, and a new request can only be raised after the acknowledge has been seen low. Of the two, the
 acknowledge term is the one that closes the race: with the two-cycle hold-over of pending removed alone, the runs below
@@ -335,10 +339,13 @@ case                                 outcome                                    
                                      repeated.
 value slot before accumulators read  When the next row group reaches its first value slot     ``short``,
                                      before the normalizer has read the previous group's      ``backpressure``
-                                     accumulators (short key counts, or a full output
-                                     buffer), the global stall holds the array until they are
-                                     read. The weight sums wait in a holding copy and are not
-                                     overwritten.
+                                     accumulators, the global stall holds the array until
+                                     they are read. With ``out_ready`` high this happens
+                                     below N = 10 keys at ``LANES`` = 1 and N = 14 at
+                                     ``LANES`` = 2, and each group after the first waits
+                                     37 - 4N or 53 - 4N cycles (N = 1 as N = 2). A full
+                                     output buffer stalls it too. The weight sums wait in a
+                                     holding copy and are not overwritten.
 K/V read in the cycle before a stall The SRAM wrapper's hold register keeps the word, the     ``stalls``; assertions
                                      broadcast register holds, and the array resumes in the   in ``sram_wrap`` and
                                      cycle that was frozen. The results do not change.        ``lane``, every run

@@ -203,6 +203,11 @@ V word 0 of key j is therefore read 17 cycles after K word 3 of key j, and the r
 - 4N + P x (8N + 16) + (P - 1) x 4 x (N - 2) for N >= 2, which is 12PN + 8P + 8;
 - 4 + 24P for N = 1, since every first pass after the first fits in the free slots.
 
+With ``out_ready`` held high, a run takes exactly this count from N = 10 at ``LANES`` = 1 and from N = 14 at
+``LANES`` = 2. With fewer keys, each row group after the first reaches its first value slot before the normalizer has
+read the previous group's accumulators, and the global stall holds it for 37 - 4N cycles at ``LANES`` = 1 or 53 - 4N
+cycles at ``LANES`` = 2 (N = 1 waits as long as N = 2). ``make doc-figures`` measures these counts.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
@@ -246,13 +251,16 @@ load K and V: 256 beats                         256           256
 start over the ring, about two ``ring_clk``     20            20
 cycles and two synchronisers
 row groups: 12PN + 8P + 8                       49,672        24,840
-drain of the last group: reciprocal, scaling    60            60
+drain of the last group: reciprocal, scaling    52            68
 and the output registers
-total                                           50,264        25,432
+total                                           50,256        25,440
 goal                                            52,000        26,000
 =============================================== ============= =============
 
-The margin at ``LANES`` = 1 is 1,736 cycles, or 3.3%, and every extra cycle in a group costs 64. The bench's
+The load and start rows are estimates, and the goal row is the bound. The drain is measured by ``make doc-figures``
+from the ``clk`` edge of the last SRAM read to the edge at which the last beat is taken. At ``LANES`` = 2 it is 52
+cycles when the last pair holds one row. The margin at ``LANES`` = 1 is 1,744 cycles, or 3.4%, and every extra cycle
+in a group costs 64. The bench's
 ``workload`` run measured 50,247 cycles in the first full pass (commit 8235c10).
 
 Units

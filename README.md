@@ -79,6 +79,8 @@ doc/releases.rst.
     make power-up-assert-negative
                        # an SRAM word without its hold register must fail at its assertion after the reset, and
                        # assertions judged from power-up must fail at time 0
+    make doc-figures   # cycle counts and reset edges that the interface and specification give, measured at
+                       # both LANES settings
     make check-spares  # spare cells of the placed or final database against flow/spare_plan.tcl and their record
     make check-spares-negative
                        # a database with an open spare input and a removed cluster must fail on both
