@@ -276,6 +276,70 @@ proc eco_port_spread {clock ports} {
   return [list $worst $outside]
 }
 
+# core clock spread over the sinks that the skew target counts: registers and SRAM clock pins, not clock gates
+proc eco_sink_spread {clock} {
+  set arrivals {}
+  foreach {iterm arrival} [clock_sink_arrivals $clock] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend arrivals [list $arrival $iterm]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# The skew target is the spread of the slow-corner arrivals (doc/spec.rst, Clock tree). When the routed tree
+# exceeds the limit, every sink earlier than the latest by more than the limit gets its clock path slowed by one
+# flavour at the lowest buffer that has one left, as in the port trim. Only the early side is moved, because every
+# tree buffer is SLVT already. A round that does not narrow the spread is taken back.
+proc eco_skew_trim {clock limit rounds} {
+  set arrivals [eco_sink_spread $clock]
+  set spread [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+  puts [format "14_eco skew trim: %d sinks of %s, spread %.1f ps, limit %.1f ps" [llength $arrivals] $clock \
+    $spread $limit]
+  set swaps 0
+  for {set round 1} {$round <= $rounds && $spread > $limit} {incr round} {
+    set bound [expr {[lindex $arrivals end 0] - $limit}]
+    set undo {}
+    set done {}
+    foreach entry $arrivals {
+      lassign $entry arrival iterm
+      if {$arrival >= $bound} break
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        if {[dict exists $done [$inst getName]]} break
+        set master [clock_trim_master [[$inst getMaster] getName] -1]
+        if {$master ne ""} {
+          lappend undo $inst [$inst getMaster]
+          puts [format "14_eco skew trim: %s at %.1f ps, %s %s to %s" [[$iterm getInst] getName] $arrival \
+            [$inst getName] [[$inst getMaster] getName] [$master getName]]
+          $inst swapMaster $master
+          dict set done [$inst getName] 1
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+    if {![llength $undo]} break
+    set arrivals [eco_sink_spread $clock]
+    set last $spread
+    set spread [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+    puts [format "14_eco skew trim: round %d swapped %d buffers, spread %.1f ps" $round [expr {[llength $undo] / 2}] \
+      $spread]
+    if {$spread >= $last} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      set arrivals [eco_sink_spread $clock]
+      set spread $last
+      puts "14_eco skew trim: round $round taken back"
+      break
+    }
+    incr swaps [expr {[llength $undo] / 2}]
+  }
+  return $swaps
+}
+
 # Repair on the extracted parasitics of the routed tile, at SS and FF together, by threshold voltage alone. Repairs
 # that add buffers were tried with incremental routing in the closure pass, and the router stopped twice, 35
 # minutes in, on two scan pins next to new buffers that it found without access (DRT-1231).
@@ -294,6 +358,9 @@ set ::eco_port_window 35
 set ::eco_load_port_offset 33
 set ::eco_load_port_window 6
 set port_swaps [eco_port_trim clk 4]
+# The own check reads the spread in a session and an extraction of its own, so the trim aims 2 ps inside the 80 ps
+# target.
+set skew_swaps [eco_skew_trim clk 78.0 3]
 # the trim moves the port registers' clocks, and with them the mean arrival
 read_port_budgets
 
@@ -313,8 +380,8 @@ set hold_swaps [eco_swap_paths min 3 30 10]
 # register 8 ps after the mean at SS (flow/corners.tcl, read_port_budgets). Hold at SS is kept to 8 ps as well.
 incr hold_swaps [eco_swap_paths min 8 30 10 slow]
 lassign [eco_figures] setup hold slew_violations
-puts [format "14_eco: %d port clock, %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
-  $port_swaps $slew_swaps $setup_swaps $hold_swaps $setup $hold $slew_violations]
+puts [format "14_eco: %d port clock, %d skew, %d slew, %d setup and %d hold swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
+  $port_swaps $skew_swaps $slew_swaps $setup_swaps $hold_swaps $setup $hold $slew_violations]
 
 write_db $::env(FLOW_BUILD)/14_eco.odb
 file copy -force $::env(FLOW_BUILD)/13_route.spef $::env(FLOW_BUILD)/14_eco.spef
