@@ -548,7 +548,8 @@ Outline
 ~~~~~~~
 
 The outline comes from the synthesized cell area and the six macros at the starting utilization of 52%, with an
-aspect ratio of at most 1.3, and was fixed at RTL freeze.
+aspect ratio of at most 1.3, and was fixed at RTL freeze. The floorplan stage keeps it for a later RTL change, whose
+utilization then moves a little: the RTL of commit 761b5ba synthesizes to 5,939.0 um\ :sup:`2` of cells, 52.02%.
 
 =============================================== ======================================================
 quantity                                        value

@@ -5,39 +5,28 @@ set microns [$block getDbUnitsPerMicron]
 # synthesised area
 set cell_area 0.0
 set macro_area 0.0
-set macro_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width [expr {double([$master getWidth]) / $microns}]
   set height [expr {double([$master getHeight]) / $microns}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $width * $height}]
-    set macro_height [expr {max($macro_height, $height)}]
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
 
-# outline at the starting utilization
+# The outline is fixed at the RTL freeze, where the starting utilization of 52% gave this core (doc/spec.rst,
+# Outline). A later RTL change keeps it and moves the utilization a little instead.
 set utilization 0.52
-set max_aspect 1.3
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The two SRAM rows stand flush with the south and north edges, so the core is made tall enough to leave the
-# K/V select and sequencer a channel between them, within the aspect limit.
-set row_channel 30.0
-set core_height [expr {max(sqrt($core_area), 2 * $macro_height + $row_channel)}]
-set core_height [expr {min($core_height, sqrt($max_aspect * $core_area))}]
-set core_width [expr {$core_area / $core_height}]
+set core_width 145.908
+set core_height 189.270
 
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
-set site_width [expr {double([$site getWidth]) / $microns}]
 set row_height [expr {double([$site getHeight]) / $microns}]
-set core_height [expr {floor($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
 # die margin for the pins, on the site and row grid
 set margin [expr {8 * $row_height}]
