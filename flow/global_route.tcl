@@ -103,6 +103,12 @@ unset_case_analysis [get_ports scan_en]
 puts "12_groute: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
   violations after the rounds"
 set_case_analysis 0 [get_ports scan_en]
+# The rounds' detailed placement can spread a leaf's registers after the clock pin slews were repaired above: in the
+# layout of 761b5ba, 32 accumulator registers of clkbuf_leaf_348 spread over 12 x 14 um and 13 of them routed at
+# 62 to 67 ps at SS (64.3 ps at TT, where the limit is 60 ps), with 66 ps on this stage's estimate. Clock pin slews
+# are therefore repaired once more on the final routes.
+repair_clock_sink_slew 55
+read_port_budgets
 report_stage 12_groute_final
 
 # antennas
