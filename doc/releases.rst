@@ -5,8 +5,9 @@ Release 1.4 (commit 0af92e2, run rel-0af92e2) is signed off. It adds spare cells
 the RTL's assertions once the core domain's reset has acted, with the synthesis netlist and the layout unchanged by the
 latter (runs/release_1_4.rst). Releases 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2
 (commit 15b8a6c) and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was
-handed over as not signed off. The RTL is frozen at commit c9918b8 but for the assertions' gate of commit 0af92e2
-(section RTL freeze).
+handed over as not signed off. The RTL is frozen at commit c9918b8 but for the assertions' gate of commit 0af92e2 and
+the core reset mend of commit 761b5ba (section RTL freeze), which is on main and not yet released
+(runs/core_reset_mend.rst).
 
 The earlier runs stand as they were recorded:
 
@@ -203,8 +204,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c9918b8, the RTL of the first full pass. From there an RTL change needs a reason from a
-report, a review or a failing test. The one change since is commit 0af92e2, whose reason is the failing power-up test of
-release 1.3.1 (runs/release_1_3_1.rst): every assertion is judged once the core domain's reset has acted, through a flag
-that only assertions read and write, and synthesis gives the same netlist as from c9918b8, byte for byte. At 52%
+report, a review or a failing test. The first change since is commit 0af92e2, whose reason is the failing power-up test
+of release 1.3.1 (runs/release_1_3_1.rst): every assertion is judged once the core domain's reset has acted, through a
+flag that only assertions read and write, and synthesis gives the same netlist as from c9918b8, byte for byte. The
+second is commit 761b5ba, whose reason is the testbench of the specification's lock failing runs ``core_reset`` and
+``ring_reset`` on release 1.4's RTL: the port handshake registers are cleared one edge earlier, at the edge at which the
+core reset acts, and a load beat taken up to it is written whole (runs/core_reset_mend.rst). It changes the netlist, and
+the floorplan stage keeps the frozen outline for it. At 52%
 starting utilization the outline is a die of 150.228 x 193.590 um (29,082.6 um2) around a core of 145.908 x 189.270 um
 (27,616.0 um2).

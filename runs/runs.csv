@@ -42,3 +42,6 @@ drc-seeds-4,b319ed7,2026-12-23,"drc group alone (--only drc) with 43 seeds chose
 rel-0af92e2,0af92e2,2026-12-23,sign-off (make signoff from a clean clone; 24 own checks pass; SIGNOFF PASS; --release SIGNOFF PASS; equal to rel-b319ed7 in 37 files),1,48246 + taps and fill,145.9 x 189.3,55.7,+4.3,0,+5.3 (FF); +10.5 (SS),0,0 router and 0 DRC markers,release_1_4.rst
 drc-seeds-5,b319ed7,2026-12-23,"drc group alone (--only drc) with 20 seeds chosen from seeds 1 to 560 screened (287 to 560 on rel-b319ed7's GDS), run to their end on rel-b319ed7's GDS (equal to rel-0af92e2's); with drc-seeds-4 and the release's own draw, 65 complete runs passed; 320 of 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_4.rst
 rel-0af92e2-b,0af92e2,2026-12-23,"make layout from a second clean clone, to compare: equal to rel-0af92e2 in 37 files (BUILDS EQUAL)",1,48246 + taps and fill,145.9 x 189.3,55.7,,,,0,,release_1_4.rst
+rel-761b5ba,761b5ba,2026-12-23,"sign-off (make signoff from a clean clone; 23 of 24 own checks pass, check-targets fails on skew 81.7 ps at SS; SIGNOFF FAIL, 26 passed, clocks fail on clock pin slew 64.29 ps at TT and goals on die area 29,093 um2)",1,48261 + taps and fill,146.0 x 189.3,,+7.3,0,+4.4 (FF); +11.0 (SS),0,0 router markers; drc group passes,core_reset_mend.rst
+eco-trial-1,fe05ee2,2026-12-23,"ECO stage of fe05ee2 on rel-761b5ba's 13_route.odb: skew trim swaps one SRAM clock leaf, spread 77.7 ps in the ECO session",1,,146.0 x 189.3,,+7.3,0,+4.4 (FF),,,core_reset_mend.rst
+groute-trial-1,578cfb6,2026-12-23,"global route stage of 578cfb6 from rel-761b5ba's 11_cts.odb: 3 clock nets buffered, no clock pin over 55 ps on the estimate",1,48308,146.0 x 189.3,,+20.0,0,+6.1 (FF),0,,core_reset_mend.rst

@@ -59,6 +59,22 @@ the clean build of the commit that carried the spare cells without the assertion
 all 320 windows of the GDS, over 65 complete runs (the release's own draw and 63 further seeds, on GDS files equal to
 the release's shape by shape), each passing with no judged marker.
 
+### On main, not yet released
+
+Commit 761b5ba mends the core reset: `ld_ready` and `out_valid` now fall at the edge at which the reset acts, the
+third rising edge of `clk` counted from the first that samples `rst_n` low, and a load beat taken up to that edge
+is written whole, both words of a Q beat included (doc/interface.rst, Clocks and resets). The testbench of the
+specification's lock judges the ports from the fourth edge: on the mended RTL the bench passes 16 of 16 runs, coverage
+and mutants pass, and the bench's test `short` passes from each of 1,000 random power-up states (release 1.4's RTL
+fails from 86 of them). The interface
+and the specification also give the figures that `make doc-figures` measures.
+
+The mended RTL has no signed-off layout yet, so the table above and the picture are release 1.4's. Its first layout,
+run rel-761b5ba, missed three targets: skew 81.7 ps at SS, clock pin slew 64.29 ps at TT on 9 pins of one leaf, and
+a die of 29,093 um2 against the outline fixed at RTL freeze. Each is mended in the flow (the ECO stage's skew trim in
+fe05ee2, the fixed outline in 43f3cd8, clock pin slews repaired again at the end of global route in 578cfb6), and each
+mend was tried on rel-761b5ba's databases, but no layout with all three has run to its end (runs/core_reset_mend.rst).
+
 Release 1.3.1 (commit 6b92099) stays signed off as released. The history of releases 1.0 to 1.3.1 is in
 doc/releases.rst.
 
@@ -134,6 +150,8 @@ address randomization off.
 
 ## Open items
 
+- The core reset mend on main (commit 761b5ba) is not laid out and signed off: the next step is `make signoff` and
+  `signoff run --release` from a clean clone of main, with the three flow mends of runs/core_reset_mend.rst.
 - The assertions' flag (rtl/attn_checks_pkg.sv) is one for a whole simulation: a simulation of several tiles would
   judge all of them from the first tile's reset on (runs/release_1_4.rst).
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
