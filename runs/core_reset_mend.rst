@@ -18,7 +18,8 @@ power-up-1000     ``make power-up``'s bench, test ``short`` from 1,000 random in
                   the RTL of 761b5ba and on release 1.4's RTL, each with the new testbench
 rel-761b5ba       ``make signoff`` from a clean clone of 761b5ba, 8 threads
 eco-trial-1       the ECO stage of fe05ee2 on rel-761b5ba's routed database
-rel-fe05ee2       ``make signoff`` from a clean clone of fe05ee2 (the skew trim); see below for how far it came
+rel-fe05ee2       ``make signoff`` from a clean clone of fe05ee2 (the skew trim alone), stopped after its first two own
+                  checks to free the machine for groute-trial-1's detailed route
 groute-trial-1    the global route stage with the final clock pin slew repair, from rel-761b5ba's ``11_cts.odb``
 floorplan-trial   the floorplan stage with the fixed outline, on rel-761b5ba's synthesis
 ================= ===================================================================================================
@@ -76,6 +77,12 @@ synthesis 45,439 cells. Each miss has its own cause.
   fe05ee2): every sink earlier than the latest by more than 78 ps gets its clock path slowed by one flavour at the
   lowest buffer that has one left. On rel-761b5ba's routed database (eco-trial-1) it swapped
   ``clkbuf_sram_446_buffer`` from BUFx16f SLVT to LVT: spread 77.7 ps, setup +7.3 ps and hold +4.4 ps as before.
+  In rel-fe05ee2 the synthesis netlist and the databases up to ``11_tree.odb`` are byte-equal to rel-761b5ba's
+  (compared with ``cmp``; later ones were not compared), its ECO stage made the same swap with the same figures, and the
+  own check then read::
+
+      PASS core clock skew at slow 77.7 ps, at most 80 ps
+      PASS core clock skew at fast 69.3 ps, at most 80 ps
 - Clock pin slew. Leaf ``clkbuf_leaf_348`` drives 32 accumulator registers spread over 12 x 14 um. Its driver's
   output slew is 26 ps and its pins read 62 to 67 ps at SS on the routed parasitics, so the wire is the cause. The
   global route stage repairs clock pin slews over 55 ps on its first route, and found none there, but its repair
@@ -94,7 +101,9 @@ What went unchecked
 -------------------
 
 - No layout with all three changes has run. rel-fe05ee2 carries the skew trim alone, so it was bound to keep the
-  other two misses; the outline change alters the placement, so the skew and slew repairs are yet to be seen on it.
+  other two misses, and it was stopped after ``check-targets`` and ``check-targets-negative`` (both passed); its other
+  own checks and the sign-off command did not run. The outline change alters the placement, so the skew and slew
+  repairs are yet to be seen on it.
 - The drc group has drawn only rel-761b5ba's windows of its own run.
 - ``make doc-figures`` counts 5 ``clk`` edges from the ``START`` to ``ld_ready`` low at all 100 phases tried; the
   sixth, which the interface allows when the request meets the synchroniser too close to a ``clk`` edge, cannot occur
