@@ -20,7 +20,8 @@ rel-761b5ba       ``make signoff`` from a clean clone of 761b5ba, 8 threads
 eco-trial-1       the ECO stage of fe05ee2 on rel-761b5ba's routed database
 rel-fe05ee2       ``make signoff`` from a clean clone of fe05ee2 (the skew trim alone), stopped after its first two own
                   checks to free the machine for groute-trial-1's detailed route
-groute-trial-1    the global route stage with the final clock pin slew repair, from rel-761b5ba's ``11_cts.odb``
+groute-trial-1    the global route stage with the final clock pin slew repair, from rel-761b5ba's ``11_cts.odb``, then
+                  detailed routing and the ECO stage of 578cfb6 on it
 floorplan-trial   the floorplan stage with the fixed outline, on rel-761b5ba's synthesis
 ================= ===================================================================================================
 
@@ -94,8 +95,18 @@ nets and gave each net a buffer beside its driver. On the stage's estimate at SS
 over 55 ps (worst 50.6 ps), where rel-761b5ba's had 34 (worst 66.4 ps). Setup stays +20.0 ps at SS, hold +6.1 ps at
 FF, and the spread of the clk arrivals 69.8 ps.
 
-Its detailed route had not ended when this record was written, so the mend is judged on the global route estimate
-alone.
+The trial then went on through detailed routing and the ECO stage of 578cfb6, which has the skew trim as well. The
+routed clock pin slews, read at SS and at TT on the flow's extraction by ``scripts/clock_pin_slew.tcl`` (the same
+reading gives 64.3 ps at TT on 9 pins for rel-761b5ba, as the sign-off command did)::
+
+    13_route: 0 router markers
+    clock pin slew at slow: 0 clock pins over 55 ps, worst 48.0 ps at g_lane[0].u_lane/u_acc/g_group[2].accumulator[435]$_DFF_P_/CLK
+    clock pin slew at typical: 0 clock pins over 55 ps, worst 44.6 ps at g_lane[0].u_lane/u_acc/g_group[2].accumulator[435]$_DFF_P_/CLK
+    14_eco skew trim: u_sram_k1/u_macro at 251.1 ps, clkbuf_sram_446_buffer BUFx16f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_L
+    14_eco: setup WNS 4.6 TNS 0.0 ps at SS, hold 3.8 ps at FF, SRAM input hold 16.725273 ps, 48308 cells
+    14_eco: clk arrival at 6106 register pins 255.2 to 330.7 ps, mean 291.1, spread 75.5
+
+The trial kept rel-761b5ba's outline, so it shows the two timing mends together but not on the fixed outline.
 
 What went unchecked
 -------------------

@@ -44,5 +44,5 @@ drc-seeds-5,b319ed7,2026-12-23,"drc group alone (--only drc) with 20 seeds chose
 rel-0af92e2-b,0af92e2,2026-12-23,"make layout from a second clean clone, to compare: equal to rel-0af92e2 in 37 files (BUILDS EQUAL)",1,48246 + taps and fill,145.9 x 189.3,55.7,,,,0,,release_1_4.rst
 rel-761b5ba,761b5ba,2026-12-23,"sign-off (make signoff from a clean clone; 23 of 24 own checks pass, check-targets fails on skew 81.7 ps at SS; SIGNOFF FAIL, 26 passed, clocks fail on clock pin slew 64.29 ps at TT and goals on die area 29,093 um2)",1,48261 + taps and fill,146.0 x 189.3,,+7.3,0,+4.4 (FF); +11.0 (SS),0,0 router markers; drc group passes,core_reset_mend.rst
 eco-trial-1,fe05ee2,2026-12-23,"ECO stage of fe05ee2 on rel-761b5ba's 13_route.odb: skew trim swaps one SRAM clock leaf, spread 77.7 ps in the ECO session",1,,146.0 x 189.3,,+7.3,0,+4.4 (FF),,,core_reset_mend.rst
-groute-trial-1,578cfb6,2026-12-23,"global route stage of 578cfb6 from rel-761b5ba's 11_cts.odb: 3 clock nets buffered, no clock pin over 55 ps on the estimate",1,48308,146.0 x 189.3,,+20.0,0,+6.1 (FF),0,,core_reset_mend.rst
+groute-trial-1,578cfb6,2026-12-23,"global route stage of 578cfb6 from rel-761b5ba's 11_cts.odb: 3 clock nets buffered, no clock pin over 55 ps on the estimate; then detailed routing (0 router markers, worst clock pin slew 48.0 ps SS, 44.6 ps TT) and the ECO stage (spread 75.5 ps)",1,48308,146.0 x 189.3,,+4.6,0,+3.8 (FF),0,0 router markers,core_reset_mend.rst
 rel-fe05ee2,fe05ee2,2026-12-23,"make signoff from a clean clone, stopped after check-targets (skew 77.7 ps at SS, 69.3 ps at FF, PASS) and check-targets-negative (PASS); other own checks and the sign-off command not run",1,,146.0 x 189.3,,+7.3,0,+4.4 (FF),0,,core_reset_mend.rst

@@ -73,7 +73,9 @@ The mended RTL has no signed-off layout yet, so the table above and the picture 
 run rel-761b5ba, missed three targets: skew 81.7 ps at SS, clock pin slew 64.29 ps at TT on 9 pins of one leaf, and
 a die of 29,093 um2 against the outline fixed at RTL freeze. Each is mended in the flow (the ECO stage's skew trim in
 fe05ee2, the fixed outline in 43f3cd8, clock pin slews repaired again at the end of global route in 578cfb6), and each
-mend was tried on rel-761b5ba's databases, but no layout with all three has run to its end (runs/core_reset_mend.rst).
+mend was tried on rel-761b5ba's databases. With the two timing mends together, that layout routed with no clock pin
+over 48.0 ps at SS and 44.6 ps at TT, and its ECO stage ended at a spread of 75.5 ps, setup +4.6 ps and hold +3.8 ps.
+No layout with all three has run to its end (runs/core_reset_mend.rst).
 
 Release 1.3.1 (commit 6b92099) stays signed off as released. The history of releases 1.0 to 1.3.1 is in
 doc/releases.rst.
@@ -115,6 +117,8 @@ doc/releases.rst.
     env ARRIVALS_CORNER=slow ARRIVALS_ODB=... ARRIVALS_SDC=constraints/func.sdc ARRIVALS_SPEF=... \
         openroad -exit scripts/clock_arrivals.tcl
                        # clock arrival at the registers at one corner, and the load port bank's offset
+    env FLOW_BUILD=build/flow SLEW_CORNER=typical openroad -exit scripts/clock_pin_slew.tcl
+                       # routed clock pin slews of 13_route at slow or typical, counted over 55 and 60 ps
     scripts/power_by_kind.py A=INSTANCES_TSV B=INSTANCES_TSV
                        # power of one or two sign-off runs by kind of cell, from power/instances.tsv
     make route-correlation
