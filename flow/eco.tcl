@@ -202,7 +202,9 @@ proc eco_port_target {iterm} {
 # arrival lies more than the window from its target gets its clock path moved towards it: the lowest buffer on the
 # path that has a flavour left in that direction is swapped (faster for a late register, slower for an early one).
 # A leaf at the end of a long wire from its feeder sees a slow edge that the leaf's own flavour cannot mend, so the
-# walk goes on up to the feeder. Rounds stop when no port register lies outside the window; a round that widens the
+# walk goes on up to the feeder. A clock gate on the path counts as a buffer: the tree's buffers are SLVT and have no
+# faster flavour, and rtl/clock_gate.sv instantiates the gate in RVT, so for a late register under a gate the gate is
+# often the only cell left to swap. Its flavours share one footprint and pin layout, as the buffers' do. Rounds stop when no port register lies outside the window; a round that widens the
 # spread of the port registers is taken back.
 proc eco_port_trim {clock rounds} {
   set ports [eco_port_registers $clock]
@@ -224,9 +226,15 @@ proc eco_port_trim {clock rounds} {
       set net [$iterm getNet]
       while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
         set inst [[$net getFirstOutput] getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName] -> kind]} break
         if {[dict exists $done [$inst getName]]} break
-        set master [clock_trim_master [[$inst getMaster] getName] $step]
+        if {$kind eq "ICG"} {
+          set master [eco_flavour_master $inst $step]
+          set input CLK
+        } else {
+          set master [clock_trim_master [[$inst getMaster] getName] $step]
+          set input A
+        }
         if {$master ne ""} {
           lappend undo $inst [$inst getMaster]
           puts [format "14_eco port trim: %s %+.1f ps, %s %s to %s" [[$iterm getInst] getName] $offset \
@@ -235,7 +243,7 @@ proc eco_port_trim {clock rounds} {
           dict set done [$inst getName] 1
           break
         }
-        set net [[$inst findITerm A] getNet]
+        set net [[$inst findITerm $input] getNet]
       }
     }
     if {![llength $undo]} break

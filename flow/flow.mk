@@ -45,9 +45,11 @@ $(SYNTH_ODB): $(FLOW_RTL) flow/config.mk constraints/func.sdc
 	$(STAGE_TIME) '1_synth %e s %M kB' $(ORFS_MAKE) synth > $(FLOW_LOG)/1_synth.log 2>&1 \
 		|| { tail -40 $(FLOW_LOG)/1_synth.log; exit 1; }
 
+# copied with a new time: a copy that kept the netlist's time, which is older than the database's, stayed out of date
+# and sent every later stage round again at the next make
 $(SYNTH_NETLIST): $(SYNTH_ODB)
 	mkdir -p $(dir $@)
-	cp -p $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # floorplan
 $(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl
