@@ -98,7 +98,7 @@ the net's resistance and drives the pin with an edge up to 0.6 ps faster, and th
 (``scripts/context_spef.py``). Without them the timer drops each half, and the driver sees only the far pin's
 capacitance and no wire.
 
-The figures of run rel-22b04c4 (release 1.3) cover 312 inputs with setup arcs, 310 with hold arcs and 173 outputs,
+The figures of run rel-c0c8b2d (release 1.5) cover 312 inputs with setup arcs, 310 with hold arcs and 173 outputs,
 each at a rising and a falling transition. A margin is the view less flat timing in the direction that makes the
 chip's check harder, so a negative margin is optimism.
 
@@ -107,14 +107,14 @@ corner ``clk``        ``ring_clk``   setup and hold clock to       clock to     
        insertion (ps) insertion (ps) margin (ps)    output, late   output, early  optimism   pessimism
                                                     margin (ps)    margin (ps)    (ps)       (ps)
 ====== ============== ============== ============== ============== ============== ========== ===========
-SS     213.2 to 320.6 80.3 to 112.7  -0.05 to +0.06 -0.38 to -0.10 +0.10 to +0.34 0.86       0.16
-FF     141.2 to 220.0 51.1 to 73.8   -0.05 to +0.04 -0.22 to -0.10 +0.09 to +0.20 0.42       0.10
+SS     217.2 to 316.9 81.7 to 103.3  -0.05 to +0.06 -0.36 to -0.10 +0.09 to +0.33 0.84       0.15
+FF     141.3 to 222.8 51.6 to 65.4   -0.04 to +0.04 -0.22 to -0.09 +0.08 to +0.20 0.41       0.09
 ====== ============== ============== ============== ============== ============== ========== ===========
 
-Release 1.3 rebuilt the ``clk`` tree (specification, Clock tree), so the ``clk`` insertion changed from release 1.2.1's
-256.5 to 352.3 ps at SS and 148.2 to 225.4 ps at FF: the earliest pins are the SRAMs and the load port registers,
-which are clocked early on purpose, and the mean arrival at the registers fell from 338.5 to 292.8 ps at SS. A chip
-whose tree was balanced to release 1.2.1's views must be balanced again to these.
+The earliest ``clk`` pins are the SRAMs and the load port registers, which are clocked early on purpose
+(specification, Clock tree); the mean arrival at the registers is 297.3 ps at SS as the flow's stage reports read it
+(``scripts/clock_arrivals.tcl`` on the final database). Each release's layout gives its own insertion, so a chip
+balances its tree to the views of the release that it uses.
 
 The insertion columns give the rising edge's derated earliest and latest arrival. The context columns give the
 largest amount by which the views read a joining path's slack better, and worse, than flat timing, over both modes
@@ -210,9 +210,9 @@ VDD    7.560, 32.136, 56.712, 81.288, 105.864, 130.440
 
 The static drop inside the tile is held to 3% of the supply on each rail at the workload's power, counting 3 mW for each
 SRAM. The chip's own grid adds its drop above the tile's M9 pins, so the chip's budget for a tile is the tile's 3% plus
-the share that the chip keeps for itself. In rel-22b04c4 (release 1.3) the tile drew 55.9 mW over the workload at TT,
-the sign-off command's power corner (57.9 mW in release 1.2), and its own drop was 1.22% on VDD and 0.90% on VSS with
-the supply held ideal at its M9 pins, about two fifths of the 3% (both estimates, resting on the SRAMs' stated 3 mW).
+the share that the chip keeps for itself. In rel-c0c8b2d (release 1.5) the tile drew 56.1 mW over the workload at TT,
+the sign-off command's power corner, and its own drop was 1.18% on VDD and 0.91% on VSS with the supply held ideal at
+its M9 pins, about two fifths of the 3% (both estimates, resting on the SRAMs' stated 3 mW).
 
 Scan
 ----

@@ -1,13 +1,12 @@
 Release history
 ===============
 
-Release 1.4 (commit 0af92e2, run rel-0af92e2) is signed off. It adds spare cells for metal-only changes and judges
-the RTL's assertions once the core domain's reset has acted, with the synthesis netlist and the layout unchanged by the
-latter (runs/release_1_4.rst). Releases 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2
-(commit 15b8a6c) and 1.1 (commit 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was
-handed over as not signed off. The RTL is frozen at commit c9918b8 but for the assertions' gate of commit 0af92e2 and
-the core reset mend of commit 761b5ba (section RTL freeze), which is on main and not yet released
-(runs/core_reset_mend.rst).
+Release 1.5 (commit c0c8b2d, run rel-c0c8b2d) is signed off. It carries the core reset mend of commit 761b5ba and
+the four flow mends that its layouts needed (runs/core_reset_mend.rst, runs/release_1_5.rst). Releases 1.4 (commit
+0af92e2), 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2 (commit 15b8a6c) and 1.1 (commit
+442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed over as not signed off.
+The RTL is frozen at commit c9918b8 but for the assertions' gate of commit 0af92e2 and the core reset mend of commit
+761b5ba (section RTL freeze).
 
 The earlier runs stand as they were recorded:
 
@@ -18,6 +17,50 @@ The earlier runs stand as they were recorded:
 - rel-fca595c, the first run of release 1.4, one own check's bad input not built (runs/release_1_4.rst)
 - rel-b319ed7, release 1.4's spare cells without the assertions' gate, SIGNOFF PASS; the layout of rel-0af92e2 is
   equal to it (runs/release_1_4.rst)
+- rel-761b5ba, the first layout of the core reset mend, SIGNOFF FAIL on clock pin slew and die area, and over the own
+  skew limit (runs/core_reset_mend.rst)
+- rel-7efb9c0, the first layout of the mended flow, SIGNOFF FAIL in the ``--release`` run on one port register's
+  skew (runs/release_1_5.rst)
+
+Release 1.5
+-----------
+
+Release 1.5 is commit c0c8b2d (run rel-c0c8b2d), signed off. Its RTL is that of commit 761b5ba: ``ld_ready`` and
+``out_valid`` fall at the edge at which the core reset acts, and a load beat taken up to that edge is written whole,
+both words of a Q beat included. The testbench of the specification's lock judges the ports from the fourth edge that
+samples ``rst_n`` low and passes on the RTL and on both netlists with no pending row. The flow fixes the core at the
+outline of RTL freeze, repairs clock pin slews once more at the end of global route, slows the earliest clock sinks in
+the ECO stage when their spread passes 78 ps, and lets the ECO stage's port trim swap a clock gate.
+
+``make signoff`` of rel-c0c8b2d on 8 threads ended without an error: all 24 own checks passed and the sign-off command
+gave SIGNOFF PASS (28 groups passed). ``signoff run signoff/attn_tile.toml --release`` on that build gave SIGNOFF PASS
+(29 groups passed). The stages up to detailed routing were built from a clean clone of 7efb9c0 (rel-7efb9c0), whose
+inputs to those stages equal c0c8b2d's; the clone was brought to c0c8b2d and make ran again from the ECO stage. No
+second build was compared with it, and the drc group has drawn the 64 windows of the release's own draw on its GDS.
+
+Against release 1.4 (runs/release_1_5.rst): setup +4.3 to +7.6 ps at SS, hold at FF +5.3 to +2.6 ps, own skew 78.7 to
+71.1 ps at SS, port skew 36.5 to 31.4 ps, worst signal slew 314.5 to 293.0 ps, clock pin slew 57.9 to 49.2 ps at TT,
+placed cells 48,246 to 48,291, total power 56.08 to 56.13 mW at TT (estimates).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0af92e2 (run rel-0af92e2), signed off. It adds 474 spare cells for metal-only changes in 21
+clusters on a grid of at most 32 um over every standard-cell region, planned from the floorplan and the tile's control
+logic (doc/spec.rst, Spare cells): inverters, NAND, NOR, AOI, OAI, AO22, XOR, XNOR, buffers and the chains' scan
+flip-flop, all LVT, with their own tie cells. A stage after scan stitching places them (flow/spares.tcl), and ``make
+check-spares`` holds the final database to the plan. Every target of release 1.3 held (runs/release_1_4.rst, which
+sets the two releases side by side). The RTL's assertions are judged once the core domain's reset has acted, through a
+flag that only assertions read and write (rtl/attn_checks_pkg.sv), so ``make power-up`` runs with them compiled in;
+synthesis gives the same netlist as release 1.3's, byte for byte.
+
+``make signoff`` of rel-0af92e2, from a clean clone with ``build/`` a link to an empty folder on 8 threads, ended
+without an error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). ``signoff run
+signoff/attn_tile.toml --release`` on that build gave SIGNOFF PASS (29 groups passed). ``scripts/compare_builds.sh``
+found the build equal in all 37 files that it compares to a second clean build of 0af92e2 (rel-0af92e2-b), and to
+rel-b319ed7, the clean build of the commit that carried the spare cells without the assertions' gate. The drc group
+has been through all 320 windows of the GDS, over 65 complete runs (the release's own draw and 63 further seeds, on
+GDS files equal to the release's shape by shape), each passing with no judged marker.
 
 Release 1.3.1
 -------------

@@ -502,7 +502,10 @@ tree is built. The SRAM has a typical view only, so its cells take twice the der
 through an SRAM is an estimate.
 
 Port budgets are counted from the mean clock arrival at the tile's registers, so a port register clocked away from
-the mean spends its own budget. Sign-off allows port registers 41.65 ps (5% of the period) from the mean.
+the mean spends its own budget. Sign-off allows port registers 41.65 ps (5% of the period) from the mean. The ECO
+stage moves each port register that lies more than 35 ps from its target (the load port registers within 6 ps of
+theirs) by one threshold voltage flavour, at the lowest cell of its clock path that has one left; every tree buffer
+is SLVT, so for a register under a clock gate that cell is often the gate (``flow/eco.tcl``).
 
 ================================ ============== ================================================================
 port                             budget outside left inside at SS, after the setup uncertainty
@@ -682,7 +685,7 @@ database to that record and to the counts above.
 
 A metal-only change may touch only what the sign-off command's ``[frozen]`` item ``base_layers`` leaves free: every
 cell, fill and tap keeps its master, place and orientation, and only wires and vias change. Such a change will be a
-script on release 1.4's final database, with its RTL change as a patch applied to a copy, and its own sign-off
+script on the current release's final database, with its RTL change as a patch applied to a copy, and its own sign-off
 configuration with a ``[frozen]`` table that keeps ``base_layers``, pins and outline against that database. The script
 disconnects the used spares from their tie nets, connects them, removes the wires of every net whose pins changed,
 routes them incrementally and runs the router again, then writes the DEF, netlist, parasitics and GDS as the final

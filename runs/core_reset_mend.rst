@@ -6,8 +6,8 @@ The core reset acted at the third rising edge of ``clk`` counted from the first 
 taken at the fourth edge and was dropped, and the second word of a Q beat taken at the third was never written,
 because the same reset cleared ``beat_valid`` and ``q_second``. Commit 761b5ba mends the RTL, and the testbench from
 the specification's lock judges the ports from the fourth edge. The layout of 761b5ba missed three targets, each now
-mended in the flow. No layout of the mended flow has run to its end, so release 1.4 (commit 0af92e2) stays the
-signed-off release.
+mended in the flow. No layout of the mended flow ran to its end in these runs; the layout with every mend, signed
+off, is release 1.5 (runs/release_1_5.rst).
 
 ================= ===================================================================================================
 run               what it was

@@ -46,3 +46,6 @@ rel-761b5ba,761b5ba,2026-12-23,"sign-off (make signoff from a clean clone; 23 of
 eco-trial-1,fe05ee2,2026-12-23,"ECO stage of fe05ee2 on rel-761b5ba's 13_route.odb: skew trim swaps one SRAM clock leaf, spread 77.7 ps in the ECO session",1,,146.0 x 189.3,,+7.3,0,+4.4 (FF),,,core_reset_mend.rst
 groute-trial-1,578cfb6,2026-12-23,"global route stage of 578cfb6 from rel-761b5ba's 11_cts.odb: 3 clock nets buffered, no clock pin over 55 ps on the estimate; then detailed routing (0 router markers, worst clock pin slew 48.0 ps SS, 44.6 ps TT) and the ECO stage (spread 75.5 ps)",1,48308,146.0 x 189.3,,+4.6,0,+3.8 (FF),0,0 router markers,core_reset_mend.rst
 rel-fe05ee2,fe05ee2,2026-12-23,"make signoff from a clean clone, stopped after check-targets (skew 77.7 ps at SS, 69.3 ps at FF, PASS) and check-targets-negative (PASS); other own checks and the sign-off command not run",1,,146.0 x 189.3,,+7.3,0,+4.4 (FF),0,,core_reset_mend.rst
+rel-7efb9c0,7efb9c0,2026-12-24,"make signoff from a clean clone and --release on its build: own skew 77.9 ps at SS after the skew trim, own checks passing to power-up-negative; --release clocks FAIL on port skew 43.25 ps (left_word[6], limit 41.65 ps), 24 groups passed; both stopped",1,48291 + taps and fill,145.9 x 189.3,55.8,+4.3,0,+3.0 (FF),0,0 router markers,release_1_5.rst
+eco-trial-2,c0c8b2d,2026-12-24,"ECO stage of c0c8b2d on rel-7efb9c0's 13_route.odb, 4 threads: the port trim swaps the lane's left clock gate RVT to SLVT, port register worst 45.8 to 34.2 ps from its target, spread 85.9 to 71.1 ps; 14_eco.odb byte-equal to rel-c0c8b2d's",1,48291,145.9 x 189.3,,+7.6,0,+3.5 (FF),,,release_1_5.rst
+rel-c0c8b2d,c0c8b2d,2026-12-24,"release 1.5: rel-7efb9c0's clone brought to c0c8b2d, make signoff again from the ECO stage (24 own checks pass; SIGNOFF PASS, 28 passed); --release SIGNOFF PASS (29 passed); port skew 31.4 ps, own skew 71.1/62.9 ps, clock slew 49.2 ps at TT",1,48291 + taps and fill,145.9 x 189.3,55.8,+7.6,0,+2.6 (FF); +19.1 (SS),0,0 router and 0 DRC markers,release_1_5.rst

@@ -7,78 +7,61 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run rel-0af92e2 (release 1.4, commit 0af92e2, from a clean clone; the picture is byte-equal to
-the one drawn from rel-b319ed7). Signal wires are drawn on M2 (blue), M3 (green), M4 (red), M5 (orange), M6 (purple)
-and M7 (teal), the six SRAMs (brown) stand in two rows at the west with their pins facing east, and the 21 spare cell
-clusters are marked in black, each box grown by 1.5 um so that it shows. No M7 shape lies on the bands of tracks
-kept for the chip's buses. The supply straps on M8 and M9 are not drawn. The picture is made from the run's GDS by
-`flow/layout_picture.py` (`make layout-picture`).
+The routed tile of run rel-c0c8b2d (release 1.5, commit c0c8b2d). Signal wires are drawn on M2 (blue), M3 (green),
+M4 (red), M5 (orange), M6 (purple) and M7 (teal), the six SRAMs (brown) stand in two rows at the west with their pins
+facing east, and the 21 spare cell clusters are marked in black, each box grown by 1.5 um so that it shows. No M7
+shape lies on the bands of tracks kept for the chip's buses. The supply straps on M8 and M9 are not drawn. The
+picture is made from the run's GDS by `flow/layout_picture.py` (`make layout-picture`).
 
 ## Targets and results
 
-Figures from run rel-0af92e2 (runs/release_1_4.rst): the layout of commit 0af92e2 from a clean clone, the own checks
-of its `make signoff` and the sign-off command's `--release` run on that build, unless the row names another source.
-Timing through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
+Figures from run rel-c0c8b2d (runs/release_1_5.rst): the layout of commit c0c8b2d, the own checks of its `make
+signoff` and the sign-off command's `--release` run on that build, unless the row names another source. Timing
+through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +4.3 ps (sign-off); +20.0 ps at global route | rel-0af92e2 |
-| hold at FF, 8 ps uncertainty | no negative slack | +5.3 ps at FF, +10.5 ps at SS (sign-off) | rel-0af92e2 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-0af92e2 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 36.5 ps of the mean clock arrival (limit 41.65 ps) | rel-0af92e2 |
-| core-domain skew | 80 ps | 78.7 ps at SS, 55.4 ps at FF (own check on extracted parasitics); 70.6 ps by the command | rel-0af92e2 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 57.9 ps; signal pins at most 314.5 ps against 320 ps at SS, none over | rel-0af92e2 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-0af92e2 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.00% of a 145.908 x 189.270 um core, aspect 1.2972; die 29,083 um2 | rel-0af92e2 |
-| SLVT share | at most 35% of cells | 13,540 of 48,202 cells (28.1%), not counting tap, fill and decap cells (own check) | rel-0af92e2 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,971 M7 shapes) | rel-0af92e2 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.23% on VDD, 0.90% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-0af92e2 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break on all 320 windows, over the release's draw and 63 further seeds on GDS files equal to it; LVS passes | rel-0af92e2; drc-seeds-4, drc-seeds-5 |
-| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.32 ps of derated flat timing (own check); two joined tiles on the views at most 0.85 ps better than flat on any joining path (own check, 1 ps allowed) | rel-0af92e2 |
-| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters, 1.0% of the placed cells and 0.8% of the cell area; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-0af92e2 |
-| size | about 51,000 placed cells | 48,246 placed cells (474 spare, 346 hold, 510 clock, 484 port, 328 scan enable and 692 repair cells), 45,351 from synthesis | rel-0af92e2 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-0af92e2 |
-| results | bit-exact against the reference model | bench and gate-level runs pass; coverage and mutants pass | rel-0af92e2 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +7.6 ps (sign-off); +20.2 ps at global route | rel-c0c8b2d |
+| hold at FF, 8 ps uncertainty | no negative slack | +2.6 ps at FF, +19.1 ps at SS (sign-off) | rel-c0c8b2d |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-c0c8b2d |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 31.4 ps of the mean clock arrival at SS (limit 41.65 ps) | rel-c0c8b2d |
+| core-domain skew | 80 ps | 71.1 ps at SS, 62.9 ps at FF (own check on extracted parasitics); 60.3 ps by the command | rel-c0c8b2d |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 49.2 ps; signal pins at most 293.0 ps against 320 ps at SS, none over | rel-c0c8b2d |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-c0c8b2d |
+| starting utilization, aspect | 52%, at most 1.3 | 52.02% of the 145.908 x 189.270 um core fixed at RTL freeze, aspect 1.2972; die 29,083 um2 | rel-c0c8b2d |
+| SLVT share | at most 35% of cells | 13,481 of 48,247 cells (27.9%), not counting tap, fill and decap cells (own check) | rel-c0c8b2d |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,968 M7 shapes) | rel-c0c8b2d |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.18% on VDD, 0.91% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-c0c8b2d |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on the 64 windows of the release's draw; LVS passes | rel-c0c8b2d |
+| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.33 ps of derated flat timing (own check); two joined tiles on the views at most 0.84 ps better than flat on any joining path (own check, 1 ps allowed) | rel-c0c8b2d |
+| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-c0c8b2d |
+| size | about 51,000 placed cells | 48,291 placed cells (474 spare, 301 hold, 508 clock, 484 port, 325 scan enable and 700 repair cells), 45,439 from synthesis | rel-c0c8b2d |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-c0c8b2d |
+| results | bit-exact against the reference model | bench and gate-level runs pass on both netlists, `core_reset` and `ring_reset` among them; coverage and mutants pass | rel-c0c8b2d |
 
 ## Current release
 
-**Release 1.4 is commit 0af92e2 (run rel-0af92e2).** It adds 474 spare cells for metal-only changes in 21 clusters
-on a grid of at most 32 um over every standard-cell region, planned from the floorplan and the tile's control logic
-(doc/spec.rst, Spare cells): inverters, NAND, NOR, AOI, OAI, AO22, XOR, XNOR, buffers and the chains' scan
-flip-flop, all LVT, with their own tie cells. A stage after scan stitching places them (flow/spares.tcl), and
-`make check-spares` holds the final database to the plan. Every target of release 1.3 holds (table above and
-runs/release_1_4.rst, which sets the two releases side by side). The RTL's assertions are judged once the core
-domain's reset has acted, through a flag that only assertions read and write (rtl/attn_checks_pkg.sv), so `make
-power-up` runs with them compiled in; synthesis gives the same netlist as release 1.3's, byte for byte.
+**Release 1.5 is commit c0c8b2d (run rel-c0c8b2d).** It carries the core reset mend of commit 761b5ba: `ld_ready`
+and `out_valid` fall at the edge at which the reset acts, the third rising edge of `clk` counted from the first that
+samples `rst_n` low, and a load beat taken up to that edge is written whole, both words of a Q beat included
+(doc/interface.rst, Clocks and resets). The testbench of the specification's lock judges the ports from the fourth
+edge, with no pending row: it passes on the RTL and, in the command's gate-level group, on the synthesis and the final
+netlist. From 1,000 random power-up states the bench's test `short` passes on the mended RTL every time; release 1.4's
+RTL fails 86 of them (runs/core_reset_mend.rst).
 
-`make signoff` of rel-0af92e2, from a clean clone with `build/` a link to an empty folder on 8 threads, ended without an
-error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed). `signoff run
-signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). `scripts/compare_builds.sh` found
-the build equal in all 37 files that it compares to a second clean build of 0af92e2 (rel-0af92e2-b), and to rel-b319ed7,
-the clean build of the commit that carried the spare cells without the assertions' gate. The drc group has been through
-all 320 windows of the GDS, over 65 complete runs (the release's own draw and 63 further seeds, on GDS files equal to
-the release's shape by shape), each passing with no judged marker.
+The flow gains four mends, each from a miss read in a layout of this RTL (runs/core_reset_mend.rst,
+runs/release_1_5.rst): the core is the outline fixed at RTL freeze; the global route stage repairs clock pin slews
+once more on its final routes; the ECO stage slows the earliest clock sinks when the spread passes 78 ps; and the ECO
+stage's port trim may swap a clock gate, where every tree buffer is already SLVT. The mend reached the layout through a
+new layout run: no ECO script or metal-only patch was written for it, and the spare cells stay unused.
 
-### On main, not yet released
+`make signoff` of rel-c0c8b2d on 8 threads ended without an error: all 24 own checks passed and the sign-off command
+gave SIGNOFF PASS (28 groups passed). `signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29
+groups passed). The run was made in the clone of the clean build of 7efb9c0 (rel-7efb9c0), brought to c0c8b2d: only the
+ECO stage's script and a make rule changed between them, so make ran again from the ECO stage and kept the databases up
+to detailed routing. rel-7efb9c0 had failed the command's port skew, 43.25 ps on one register against 41.65 ps.
 
-Commit 761b5ba mends the core reset: `ld_ready` and `out_valid` now fall at the edge at which the reset acts, the
-third rising edge of `clk` counted from the first that samples `rst_n` low, and a load beat taken up to that edge
-is written whole, both words of a Q beat included (doc/interface.rst, Clocks and resets). The testbench of the
-specification's lock judges the ports from the fourth edge: on the mended RTL the bench passes 16 of 16 runs, coverage
-and mutants pass, and the bench's test `short` passes from each of 1,000 random power-up states (release 1.4's RTL
-fails from 86 of them). The interface
-and the specification also give the figures that `make doc-figures` measures.
-
-The mended RTL has no signed-off layout yet, so the table above and the picture are release 1.4's. Its first layout,
-run rel-761b5ba, missed three targets: skew 81.7 ps at SS, clock pin slew 64.29 ps at TT on 9 pins of one leaf, and
-a die of 29,093 um2 against the outline fixed at RTL freeze. Each is mended in the flow (the ECO stage's skew trim in
-fe05ee2, the fixed outline in 43f3cd8, clock pin slews repaired again at the end of global route in 578cfb6), and each
-mend was tried on rel-761b5ba's databases. With the two timing mends together, that layout routed with no clock pin
-over 48.0 ps at SS and 44.6 ps at TT, and its ECO stage ended at a spread of 75.5 ps, setup +4.6 ps and hold +3.8 ps.
-No layout with all three has run to its end (runs/core_reset_mend.rst).
-
-Release 1.3.1 (commit 6b92099) stays signed off as released. The history of releases 1.0 to 1.3.1 is in
-doc/releases.rst.
+Release 1.4 (commit 0af92e2) stays signed off as released. The history of releases 1.0 to 1.4 is in doc/releases.rst.
 
 ## Using it
 
@@ -154,14 +137,20 @@ address randomization off.
 
 ## Open items
 
-- The core reset mend on main (commit 761b5ba) is not laid out and signed off: the next step is `make signoff` and
-  `signoff run --release` from a clean clone of main, with the three flow mends of runs/core_reset_mend.rst.
+- Release 1.5's layout was built once, and in two steps in one clone (rel-7efb9c0 to detailed routing, then
+  c0c8b2d from the ECO stage); no second clean build of c0c8b2d was compared with it. The drc group has drawn only the
+  64 windows of the release's own draw on its GDS; the other 256 windows were checked on release 1.4's GDS, not on
+  this one (runs/release_1_5.rst).
 - The assertions' flag (rtl/attn_checks_pkg.sv) is one for a whole simulation: a simulation of several tiles would
   judge all of them from the first tile's reset on (runs/release_1_4.rst).
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
   (Spare cells), not written. Spare flip-flops are on no scan chain until a change links them.
-- Skew is 78.7 ps at SS against 80 ps, the worst signal slew 314.5 ps against 320 ps and the clock slew 57.9 ps
-  against 60 ps at TT; the load port bank lies short of its 33 ps offset (runs/release_1_3.rst, runs/release_1_4.rst).
+- Hold at FF is +2.6 ps (`scan_in[5]` to its chain's first scan input), against +5.3 ps in release 1.4. The load
+  port bank lies 14.6 to 23.7 ps before the mean, short of its 33 ps offset (runs/release_1_3.rst,
+  runs/release_1_5.rst).
+- Each scan chain starts at a late-clocked flip-flop, since the chains run from later- to earlier-clocked ones, and
+  that flip-flop is a port register: in rel-7efb9c0 the first of chain 4 was the latest sink of the tree and failed
+  the port skew limit until the ECO stage swapped its clock gate (runs/release_1_5.rst).
 - Global route predicts routed setup 20 to 30 ps too well on a few long nets, from the extractor's lumped model; the
   20 ps margin at global route and the ECO stage cover it (runs/closure_pass_3.rst).
 - The load strip stays crowded, with some K/V read nets routed at twice their pin spread; none came near its slew
