@@ -36,8 +36,8 @@ the ECO stage when their spread passes 78 ps, and lets the ECO stage's port trim
 gave SIGNOFF PASS (28 groups passed). ``signoff run signoff/attn_tile.toml --release`` on that build gave SIGNOFF PASS
 (29 groups passed). The stages up to detailed routing were built from a clean clone of 7efb9c0 (rel-7efb9c0), whose
 inputs to those stages equal c0c8b2d's; the clone was brought to c0c8b2d and make ran again from the ECO stage. No
-second build was compared with it, and the drc group has checked 184 of the 320 windows of its GDS, over the release's
-draw and six seeds, with no judged marker.
+second build was compared with it, and the drc group has checked 216 of the 320 windows of its GDS, over the release's
+draw and twelve seeds, with no judged marker.
 
 Against release 1.4 (runs/release_1_5.rst): setup +4.3 to +7.6 ps at SS, hold at FF +5.3 to +2.6 ps, own skew 78.7 to
 71.1 ps at SS, port skew 36.5 to 31.4 ps, worst signal slew 314.5 to 293.0 ps, clock pin slew 57.9 to 49.2 ps at TT,

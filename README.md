@@ -32,7 +32,7 @@ through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and s
 | SLVT share | at most 35% of cells | 13,481 of 48,247 cells (27.9%), not counting tap, fill and decap cells (own check) | rel-c0c8b2d |
 | M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,968 M7 shapes) | rel-c0c8b2d |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.18% on VDD, 0.91% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-c0c8b2d |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on 184 of the 320 windows over the release's draw and six seeds; LVS passes | rel-c0c8b2d; drc-seeds-6 |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on 216 of the 320 windows over the release's draw and twelve seeds; LVS passes | rel-c0c8b2d; drc-seeds-6 |
 | timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.33 ps of derated flat timing (own check); two joined tiles on the views at most 0.84 ps better than flat on any joining path (own check, 1 ps allowed) | rel-c0c8b2d |
 | spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-c0c8b2d |
 | size | about 51,000 placed cells | 48,291 placed cells (474 spare, 301 hold, 508 clock, 484 port, 325 scan enable and 700 repair cells), 45,439 from synthesis | rel-c0c8b2d |
@@ -137,10 +137,10 @@ address randomization off.
 
 ## Open items
 
-- Release 1.5's layout was built once, and in two steps in one clone (rel-7efb9c0 to detailed routing, then
-  c0c8b2d from the ECO stage); no second clean build of c0c8b2d was compared with it. The drc group has checked 184 of the
-  320 windows of its GDS, over the release's draw and six seeds, all passing; the other 136 have been through the deck
-  only on earlier releases' GDS files (runs/release_1_5.rst).
+- Release 1.5's layout was built once, and in two steps in one clone (rel-7efb9c0 to detailed routing, then c0c8b2d from
+  the ECO stage); no second clean build of c0c8b2d was compared with it. The drc group has checked 216 of the 320
+  windows of its GDS, over the release's draw and twelve seeds, all passing; the other 104, over the load strip and the
+  SRAMs, have been through the deck only on earlier releases' GDS files (runs/release_1_5.rst).
 - The assertions' flag (rtl/attn_checks_pkg.sv) is one for a whole simulation: a simulation of several tiles would
   judge all of them from the first tile's reset on (runs/release_1_4.rst).
 - No metal-only change has been made with the spares yet; the stage that will write one is planned in doc/spec.rst
