@@ -5,7 +5,9 @@ Release 1.5 carries the core reset mend of commit 761b5ba (runs/core_reset_mend.
 ``out_valid`` fall at the edge at which the core reset acts, and a load beat taken up to that edge is written whole.
 The flow gains the three mends that the first layout of that RTL needed (the fixed outline, a last clock pin slew
 repair at global route, and a skew trim in the ECO stage) and one that the second needed (a clock gate counts as a
-swappable cell in the ECO stage's port trim). The release is commit c0c8b2d, run rel-c0c8b2d.
+swappable cell in the ECO stage's port trim). The release is commit c0c8b2d. Its sign-off run is rel-a3042c8, ``make
+signoff`` from a clean clone of a3042c8, whose RTL, constraints, flow and tests are c0c8b2d's (see The clean build);
+its layout equals that of rel-c0c8b2d, the first release run, which kept rel-7efb9c0's stages up to detailed routing.
 
 No ECO script or metal-only patch was written for the mend: the RTL change reaches the layout through a new layout run,
 as every earlier release did, and the spare cells, placed since release 1.4, stay unused.
@@ -19,7 +21,11 @@ rel-7efb9c0       ``make signoff`` from a clean clone of 7efb9c0, 8 threads, wit
 eco-trial-2       the ECO stage of c0c8b2d on rel-7efb9c0's ``13_route.odb``, 4 threads, in a folder of its own
 rel-c0c8b2d       the same clone, brought to c0c8b2d, and ``make signoff`` there: the stages up to detailed routing
                   were kept from rel-7efb9c0, and make ran again from the ECO stage, then every own check and the
-                  sign-off command with ``--record``; ``signoff run --release -j 4`` on that build. The release
+                  sign-off command with ``--record``; ``signoff run --release -j 4`` on that build
+rel-a3042c8       ``make signoff`` from a clean clone of a3042c8, 8 threads, with ``build/`` a link to an empty
+                  folder; ``signoff run --release -j 4`` on its build, started once the views were written, and
+                  ``make signoff`` once more in the unchanged clone (see The clean build). The release
+drc-seeds-7       the drc group alone with ten further seeds on rel-c0c8b2d's GDS, equal to rel-a3042c8's
 ================= ===================================================================================================
 
 Between 7efb9c0 and c0c8b2d only ``flow/eco.tcl`` and the rule that copies the synthesis netlist (``flow/flow.mk``)
@@ -84,8 +90,8 @@ threads (``cmp``).
 The same commit copies the synthesis netlist with a new time. The copy kept the netlist's time, older than the
 synthesis database's, so the netlist stayed out of date and a second make sent every stage round again.
 
-The release run
----------------
+The first release run
+---------------------
 
 ``make signoff`` in rel-c0c8b2d ran the ECO stage, the final stage, the GDS and the views again (the ECO stage's
 database equal to eco-trial-2's), then its 24 own checks, each with its bad input where it has one::
@@ -134,14 +140,62 @@ The picture ``runs/release_1_5_layout.png`` (and ``doc/attn_tile_layout.png``) i
 run's GDS. ``make cell-report`` on the final database: 48,291 placed cells, of them 474 spare, 301 hold, 508 clock,
 484 port, 325 scan enable and 700 repair cells; 45,439 cells from synthesis.
 
+The clean build
+---------------
+
+rel-c0c8b2d kept rel-7efb9c0's stages up to detailed routing, so the run that the requirements name for sign-off, one
+``make signoff`` from a clean checkout, was made again: rel-a3042c8 is ``make signoff`` from a clean clone of a3042c8,
+the head of main, with ``build/`` a link to an empty folder, on 8 threads. Between c0c8b2d and a3042c8 only README.md
+and files under doc/ and runs/ changed (``git diff --stat c0c8b2d a3042c8``), so the RTL, constraints, flow, tests and
+sign-off configuration are the release's.
+
+The layout, from synthesis to the hand-off views, took 1 h 42 min (detailed routing 53 min).
+``scripts/compare_builds.sh`` found it equal to rel-c0c8b2d's build in all 37 files that it compares, the SPEF files
+but for their ``*DATE`` line and the GDS files shape by shape::
+
+    EQUAL flow/synth/attn_tile.v
+    EQUAL flow/2_floorplan.odb ... flow/12_groute.odb       (19 files, every stage database and the chain lists)
+    EQUAL flow/13_route.odb
+    EQUAL flow/13_route.spef (but its *DATE line)
+    EQUAL flow/14_eco.odb
+    EQUAL flow/15_final.odb
+    EQUAL flow/final/attn_tile.def, attn_tile.v
+    EQUAL flow/final/attn_tile.gds (shape by shape, strmcmp)
+    EQUAL views/attn_tile.gds (shape by shape), attn_tile.lef, attn_tile.v, the four Liberty views
+    EQUAL views/attn_tile_SS.spef, attn_tile_FF.spef (but their *DATE line)
+    37 files compared
+    BUILDS EQUAL
+
+``signoff run signoff/attn_tile.toml --release -j 4`` was started on the build once the views were written. It was
+given no ``--out`` of its own, so it wrote to build/signoff/attn_tile, the folder of the sign-off command that ``make
+signoff`` runs last. It gave ``SIGNOFF PASS attn_tile: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels,
+faults), every item and figure equal to rel-c0c8b2d's release run above to the last digit. ``make signoff`` meanwhile
+passed all 24 own checks; its sign-off command then found the folder in use and stopped at once::
+
+    SIGNOFF ERROR: another run is using .../rel-a3042c8/signoff/attn_tile; give another --out
+
+and ``make signoff`` ended with an error. The release run's folder was moved aside and ``make signoff`` was run again
+in the same clone, with no file changed (``git status`` clean, ``make -n layout``: nothing to be done). It rebuilt
+nothing, ran the 24 own checks again, all passing with the figures of the first release run (core clock skew 71.1 ps at
+SS and 62.9 ps at FF, SLVT 13,481 of 48,247 cells, starting utilization 52.02%, M7 reservation 800 of 2,347 tracks
+with no shape on a band, views at most 0.835 ps optimistic against flat timing at SS), and its sign-off command gave::
+
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_cycles=50247 synth_cells=45439 die_area_um2=29083 core_area_um2=27616 cell_area_um2=6795.5
+             wire_length_um=4.1262e+05 power_mw=56.13 period_ns=0.833 setup_slack_ns=0.007553
+             hold_slack_ns=0.002602 timed_endpoints=26632 exceptions=22 excepted_endpoints=96 max_delays_ns=19.433
+
+``make signoff`` ended without an error, and runs/signoff.csv came out unchanged.
+
 Release 1.4 against release 1.5
 -------------------------------
 
-Release 1.4's figures are those of rel-0af92e2 (runs/release_1_4.rst), release 1.5's those of rel-c0c8b2d. Power is
-the sign-off command's at TT over the workload, and rests on the SRAMs' stated 3 mW: an estimate.
+Release 1.4's figures are those of rel-0af92e2 (runs/release_1_4.rst), release 1.5's those of rel-a3042c8, equal to
+rel-c0c8b2d's. Power is the sign-off command's at TT over the workload, and rests on the SRAMs' stated 3 mW: an
+estimate.
 
 =================================== ============================= =============================
-figure                              release 1.4 (rel-0af92e2)     release 1.5 (rel-c0c8b2d)
+figure                              release 1.4 (rel-0af92e2)     release 1.5 (rel-a3042c8)
 =================================== ============================= =============================
 cells from synthesis                45,351                        45,439
 synthesized cell area               5,934.0 um2                   5,939.0 um2
@@ -173,9 +227,11 @@ The drc group over the die
 
 The drc group checks 64 of the die's 320 windows of 10 um a run, and ``--seed`` draws others. The new placement and
 routing make release 1.4's coverage of all 320 windows void for this GDS. On rel-c0c8b2d's build the group was run again
-alone with twelve seeds from the front of release 1.4's greedy order (``--only drc --seed N -j 2``, each with its own
-``--out``, six side by side at a time). Every run passed with no judged marker. ``scripts/drc_windows.py`` over the
-complete runs, the release's draw of ``make signoff`` first::
+alone with seeds in release 1.4's greedy order (``--only drc --seed N -j 2``, each with its own ``--out``): twelve
+(drc-seeds-6, six side by side at a time), then ten more (drc-seeds-7, two side by side, while rel-a3042c8 was built).
+rel-c0c8b2d's GDS equals rel-a3042c8's shape by shape (The clean build), so the windows hold for the release's GDS.
+Every run passed with no judged marker. ``scripts/drc_windows.py`` over the complete runs, the release's draw of
+``make signoff`` first::
 
     run                  verdict   judged   stock  windows  new  union
     attn_tile            pass           0   26741       64   64     64
@@ -192,36 +248,48 @@ complete runs, the release's draw of ``make signoff`` first::
     drc_seed_158         pass           0   26181       64    4    207
     drc_seed_7           pass           0   25930       64    4    211
     drc_seed_128         pass           0   25722       64    5    216
-    union 216 of 320
-      19  #...#...########
-      18  ##.#....########
-      17  ##.#...#.#######
-      16  ##.#....#.######
+    drc_seed_130         pass           0   25536       64    4    220
+    drc_seed_45          pass           0   26125       64    5    225
+    drc_seed_145         pass           0   25304       64    4    229
+    drc_seed_111         pass           0   25729       64    4    233
+    drc_seed_41          pass           0   27989       64    3    236
+    drc_seed_2           pass           0   26253       64    3    239
+    drc_seed_10          pass           0   24484       64    3    242
+    drc_seed_50          pass           0   25947       64    2    244
+    drc_seed_78          pass           0   25755       64    3    247
+    drc_seed_93          pass           0   26335       64    1    248
+    union 248 of 320
+      19  #..##..#########
+      18  ##.#..##########
+      17  #####..#########
+      16  ##.#############
       15  ##.#......######
-      14  ##.#####..######
-      13  ##.#...##.######
-      12  ##.#......######
-      11  ##.##.#..#######
+      14  ##.#####.#######
+      13  ####.###########
+      12  ##.#.##..#######
+      11  ##.####.########
       10  ################
        9  ################
-       8  #.#####.#.######
-       7  ##....#.#.######
-       6  ##........######
+       8  #.#####.########
+       7  ##.#..#.########
+       6  ##.#..#...######
        5  ##.#.##..#######
        4  ##.#..#...######
-       3  ##.#..#...######
-       2  ##....#..#######
+       3  ##.#.###..######
+       2  ##.#..#..#######
+       1  ##.#..#...####..
+       0  .#...##..#####.#
 
-All 104 windows left unchecked lie in columns 0 to 10, over the load strip and the two rows of SRAMs, where the draw
-seldom falls.
+The 72 windows left unchecked lie in columns 0 to 9 (the load strip, the two rows of SRAMs and the logic beside them),
+but for three at the die's south-east corner (columns 14 and 15 of rows 0 and 1).
 
 What went unchecked
 -------------------
 
-- The release's layout was built once. The stages up to detailed routing come from rel-7efb9c0 and the rest from
-  c0c8b2d in the same clone; ``make -n layout`` showed that make would run again only the ECO stage and those after
-  it. No second clean build of c0c8b2d was made or compared with ``scripts/compare_builds.sh``.
-- The drc group has checked 216 of the 320 windows of the release's GDS (the release's own draw and twelve seeds);
-  the other 104 have been through the deck only on earlier releases' GDS files, whose placement and routing differ.
+- rel-a3042c8's ``make signoff`` passed in its second invocation in the same clone: the first built the layout and
+  passed every own check, and its sign-off command did not start, since the ``--release`` run held its folder. The
+  second rebuilt nothing.
+- The drc group has checked 248 of the 320 windows of the release's GDS (the release's own draw and 22 seeds); the
+  other 72 have been through the deck only on earlier releases' GDS files, whose placement and routing differ.
 - On rel-7efb9c0, ``power-up-assert-negative``, the sign-off command of ``make signoff`` and the drc, mutants, goals
   and record groups of the ``--release`` run did not finish, since its layout was replaced.
