@@ -98,7 +98,7 @@ the net's resistance and drives the pin with an edge up to 0.6 ps faster, and th
 (``scripts/context_spef.py``). Without them the timer drops each half, and the driver sees only the far pin's
 capacitance and no wire.
 
-The figures of run rel-a3042c8 (release 1.5) cover 312 inputs with setup arcs, 310 with hold arcs and 173 outputs,
+The figures of run rel-a3042c8-b (release 1.5) cover 312 inputs with setup arcs, 310 with hold arcs and 173 outputs,
 each at a rising and a falling transition. A margin is the view less flat timing in the direction that makes the
 chip's check harder, so a negative margin is optimism.
 
@@ -210,7 +210,7 @@ VDD    7.560, 32.136, 56.712, 81.288, 105.864, 130.440
 
 The static drop inside the tile is held to 3% of the supply on each rail at the workload's power, counting 3 mW for each
 SRAM. The chip's own grid adds its drop above the tile's M9 pins, so the chip's budget for a tile is the tile's 3% plus
-the share that the chip keeps for itself. In rel-a3042c8 (release 1.5) the tile drew 56.1 mW over the workload at TT,
+the share that the chip keeps for itself. In rel-a3042c8-b (release 1.5) the tile drew 56.1 mW over the workload at TT,
 the sign-off command's power corner, and its own drop was 1.18% on VDD and 0.91% on VSS with the supply held ideal at
 its M9 pins, about two fifths of the 3% (both estimates, resting on the SRAMs' stated 3 mW).
 

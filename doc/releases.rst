@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Release 1.5 (commit c0c8b2d, run rel-a3042c8) is signed off. It carries the core reset mend of commit 761b5ba and
+Release 1.5 (commit c0c8b2d, run rel-a3042c8-b) is signed off. It carries the core reset mend of commit 761b5ba and
 the four flow mends that its layouts needed (runs/core_reset_mend.rst, runs/release_1_5.rst). Releases 1.4 (commit
 0af92e2), 1.3.1 (commit 6b92099), 1.3 (commit 22b04c4), 1.2.1 (commit 65b71f6), 1.2 (commit 15b8a6c) and 1.1 (commit
 442d859) stay signed off as they were released, and release 1.0 (commit 648bae8) was handed over as not signed off.
@@ -22,25 +22,26 @@ The earlier runs stand as they were recorded:
 - rel-7efb9c0, the first layout of the mended flow, SIGNOFF FAIL in the ``--release`` run on one port register's
   skew (runs/release_1_5.rst)
 - rel-c0c8b2d, release 1.5's first release run, SIGNOFF PASS from a build made in two steps in one clone; its build
-  equals rel-a3042c8's (runs/release_1_5.rst)
+  equals rel-a3042c8-b's (runs/release_1_5.rst)
+- rel-a3042c8, a clean build of a3042c8, equal to rel-a3042c8-b's; SIGNOFF PASS on ``make signoff``'s second
+  invocation, since in the first the ``--release`` run held the sign-off command's folder (runs/release_1_5.rst)
 
 Release 1.5
 -----------
 
-Release 1.5 is commit c0c8b2d (run rel-a3042c8), signed off. Its RTL is that of commit 761b5ba: ``ld_ready`` and
+Release 1.5 is commit c0c8b2d (run rel-a3042c8-b), signed off. Its RTL is that of commit 761b5ba: ``ld_ready`` and
 ``out_valid`` fall at the edge at which the core reset acts, and a load beat taken up to that edge is written whole,
 both words of a Q beat included. The testbench of the specification's lock judges the ports from the fourth edge that
 samples ``rst_n`` low and passes on the RTL and on both netlists with no pending row. The flow fixes the core at the
 outline of RTL freeze, repairs clock pin slews once more at the end of global route, slows the earliest clock sinks in
 the ECO stage when their spread passes 78 ps, and lets the ECO stage's port trim swap a clock gate.
 
-``make signoff`` of rel-a3042c8, from a clean clone of a3042c8 with ``build/`` a link to an empty folder, on 8
-threads, built the layout and passed all 24 own checks; its sign-off command did not start, since the ``--release``
-run held its folder. Run once more in the unchanged clone, rebuilding nothing, it passed the 24 own checks again and
-the sign-off command gave SIGNOFF PASS (28 groups passed). ``signoff run signoff/attn_tile.toml --release`` on that
-build gave SIGNOFF PASS (29 groups passed). Commit a3042c8 differs from c0c8b2d only in README.md, doc/ and runs/.
-``scripts/compare_builds.sh`` finds the build equal, in all 37 files that it compares, to that of rel-c0c8b2d, the
-first release run, whose stages up to detailed routing came from a clean build of 7efb9c0. The drc group has checked
+``make signoff`` of rel-a3042c8-b, from a clean clone of a3042c8 with ``build/`` a link to an empty folder, on 8
+threads, ended without an error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups
+passed). ``signoff run signoff/attn_tile.toml --release`` on that build gave SIGNOFF PASS (29 groups passed). Commit
+a3042c8 differs from c0c8b2d only in README.md, doc/ and runs/. ``scripts/compare_builds.sh`` finds the build equal,
+in all 37 files that it compares, to rel-a3042c8, a second clean build of a3042c8, and to rel-c0c8b2d, the first
+release run, whose stages up to detailed routing came from a clean build of 7efb9c0. The drc group has checked
 248 of the 320 windows of the GDS, over the release's draw and 22 seeds, with no judged marker.
 
 Against release 1.4 (runs/release_1_5.rst): setup +4.3 to +7.6 ps at SS, hold at FF +5.3 to +2.6 ps, own skew 78.7 to

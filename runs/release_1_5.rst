@@ -5,9 +5,10 @@ Release 1.5 carries the core reset mend of commit 761b5ba (runs/core_reset_mend.
 ``out_valid`` fall at the edge at which the core reset acts, and a load beat taken up to that edge is written whole.
 The flow gains the three mends that the first layout of that RTL needed (the fixed outline, a last clock pin slew
 repair at global route, and a skew trim in the ECO stage) and one that the second needed (a clock gate counts as a
-swappable cell in the ECO stage's port trim). The release is commit c0c8b2d. Its sign-off run is rel-a3042c8, ``make
+swappable cell in the ECO stage's port trim). The release is commit c0c8b2d. Its sign-off run is rel-a3042c8-b, ``make
 signoff`` from a clean clone of a3042c8, whose RTL, constraints, flow and tests are c0c8b2d's (see The clean build);
-its layout equals that of rel-c0c8b2d, the first release run, which kept rel-7efb9c0's stages up to detailed routing.
+its layout equals that of rel-a3042c8, a second clean build, and of rel-c0c8b2d, the first release run, which kept
+rel-7efb9c0's stages up to detailed routing.
 
 No ECO script or metal-only patch was written for the mend: the RTL change reaches the layout through a new layout run,
 as every earlier release did, and the spare cells, placed since release 1.4, stay unused.
@@ -24,7 +25,10 @@ rel-c0c8b2d       the same clone, brought to c0c8b2d, and ``make signoff`` there
                   sign-off command with ``--record``; ``signoff run --release -j 4`` on that build
 rel-a3042c8       ``make signoff`` from a clean clone of a3042c8, 8 threads, with ``build/`` a link to an empty
                   folder; ``signoff run --release -j 4`` on its build, started once the views were written, and
-                  ``make signoff`` once more in the unchanged clone (see The clean build). The release
+                  ``make signoff`` once more in the unchanged clone (see The clean build)
+rel-a3042c8-b     ``make signoff`` from a second clean clone of a3042c8, 8 threads, with ``build/`` a link to an
+                  empty folder; ``signoff run --release -j 4 --out build/signoff/release`` on its build, started once
+                  the views were written. The release
 drc-seeds-7       the drc group alone with ten further seeds on rel-c0c8b2d's GDS, equal to rel-a3042c8's
 ================= ===================================================================================================
 
@@ -187,15 +191,30 @@ with no shape on a band, views at most 0.835 ps optimistic against flat timing a
 
 ``make signoff`` ended without an error, and runs/signoff.csv came out unchanged.
 
+rel-a3042c8-b is ``make signoff`` from a second clean clone of a3042c8, with ``build/`` a link to an empty folder, on
+8 threads, started when rel-a3042c8's sign-off command had failed to start; its ``--release`` run was given its own
+``--out``. The layout took 1 h 49 min, and ``scripts/compare_builds.sh`` found it equal to rel-a3042c8's in all 37
+files (``BUILDS EQUAL``), so to rel-c0c8b2d's as well. ``make signoff`` ran through in one invocation, in 2 h 56
+min, and ended without an error: all 24 own checks passed, with the figures above, and its sign-off command gave::
+
+    SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_cycles=50247 synth_cells=45439 die_area_um2=29083 core_area_um2=27616 cell_area_um2=6795.5
+             wire_length_um=4.1262e+05 power_mw=56.13 period_ns=0.833 setup_slack_ns=0.007553
+             hold_slack_ns=0.002602 timed_endpoints=26632 exceptions=22 excepted_endpoints=96 max_delays_ns=19.433
+
+``signoff run signoff/attn_tile.toml --release -j 4 --out build/signoff/release`` on the build gave ``SIGNOFF PASS
+attn_tile: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels, faults). Every item of its report is equal
+to that of rel-a3042c8's release run, text for text, and so is every figure but the RTL simulation's run time.
+
 Release 1.4 against release 1.5
 -------------------------------
 
-Release 1.4's figures are those of rel-0af92e2 (runs/release_1_4.rst), release 1.5's those of rel-a3042c8, equal to
-rel-c0c8b2d's. Power is the sign-off command's at TT over the workload, and rests on the SRAMs' stated 3 mW: an
+Release 1.4's figures are those of rel-0af92e2 (runs/release_1_4.rst), release 1.5's those of rel-a3042c8-b, equal
+to rel-c0c8b2d's. Power is the sign-off command's at TT over the workload, and rests on the SRAMs' stated 3 mW: an
 estimate.
 
 =================================== ============================= =============================
-figure                              release 1.4 (rel-0af92e2)     release 1.5 (rel-a3042c8)
+figure                              release 1.4 (rel-0af92e2)     release 1.5 (rel-a3042c8-b)
 =================================== ============================= =============================
 cells from synthesis                45,351                        45,439
 synthesized cell area               5,934.0 um2                   5,939.0 um2
@@ -286,9 +305,6 @@ but for three at the die's south-east corner (columns 14 and 15 of rows 0 and 1)
 What went unchecked
 -------------------
 
-- rel-a3042c8's ``make signoff`` passed in its second invocation in the same clone: the first built the layout and
-  passed every own check, and its sign-off command did not start, since the ``--release`` run held its folder. The
-  second rebuilt nothing.
 - The drc group has checked 248 of the 320 windows of the release's GDS (the release's own draw and 22 seeds); the
   other 72 have been through the deck only on earlier releases' GDS files, whose placement and routing differ.
 - On rel-7efb9c0, ``power-up-assert-negative``, the sign-off command of ``make signoff`` and the drc, mutants, goals

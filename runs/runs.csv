@@ -50,5 +50,6 @@ rel-7efb9c0,7efb9c0,2026-12-24,"make signoff from a clean clone and --release on
 eco-trial-2,c0c8b2d,2026-12-24,"ECO stage of c0c8b2d on rel-7efb9c0's 13_route.odb, 4 threads: the port trim swaps the lane's left clock gate RVT to SLVT, port register worst 45.8 to 34.2 ps from its target, spread 85.9 to 71.1 ps; 14_eco.odb byte-equal to rel-c0c8b2d's",1,48291,145.9 x 189.3,,+7.6,0,+3.5 (FF),,,release_1_5.rst
 rel-c0c8b2d,c0c8b2d,2026-12-24,"release 1.5: rel-7efb9c0's clone brought to c0c8b2d, make signoff again from the ECO stage (24 own checks pass; SIGNOFF PASS, 28 passed); --release SIGNOFF PASS (29 passed); port skew 31.4 ps, own skew 71.1/62.9 ps, clock slew 49.2 ps at TT",1,48291 + taps and fill,145.9 x 189.3,55.8,+7.6,0,+2.6 (FF); +19.1 (SS),0,0 router and 0 DRC markers,release_1_5.rst
 drc-seeds-6,c0c8b2d,2026-12-24,"drc group alone (--only drc -j 2) with seeds 1, 13, 46, 65, 24, 19, 75, 47, 149, 158, 7 and 128 on rel-c0c8b2d's GDS: all twelve pass with 0 judged markers; with the release's own draw 216 of 320 windows checked",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_5.rst
-rel-a3042c8,a3042c8,2026-12-24,"release 1.5's sign-off run: make signoff from a clean clone of a3042c8 (c0c8b2d's RTL, constraints and flow); build equal to rel-c0c8b2d's in all 37 compared files; --release SIGNOFF PASS (29 passed); make signoff's 24 own checks passed and its sign-off command stopped (folder held by the --release run), then make signoff again in the unchanged clone: 24 own checks pass, SIGNOFF PASS (28 passed)",1,48291 + taps and fill,145.9 x 189.3,55.8,+7.6,0,+2.6 (FF); +19.1 (SS),0,0 router and 0 DRC markers,release_1_5.rst
+rel-a3042c8,a3042c8,2026-12-24,"make signoff from a clean clone of a3042c8 (c0c8b2d's RTL, constraints and flow); build equal to rel-c0c8b2d's in all 37 compared files; --release SIGNOFF PASS (29 passed); make signoff's 24 own checks passed and its sign-off command stopped (folder held by the --release run), then make signoff again in the unchanged clone: 24 own checks pass, SIGNOFF PASS (28 passed)",1,48291 + taps and fill,145.9 x 189.3,55.8,+7.6,0,+2.6 (FF); +19.1 (SS),0,0 router and 0 DRC markers,release_1_5.rst
 drc-seeds-7,c0c8b2d,2026-12-24,"drc group alone (--only drc -j 2) with seeds 130, 45, 145, 111, 41, 2, 10, 50, 78 and 93 on rel-c0c8b2d's GDS (equal to rel-a3042c8's shape by shape): all ten pass with 0 judged markers; 248 of 320 windows checked with the release's draw and 22 seeds",1,,145.9 x 189.3,,,,,,0 judged DRC markers,release_1_5.rst
+rel-a3042c8-b,a3042c8,2026-12-24,"release 1.5's sign-off run: make signoff from a second clean clone of a3042c8 in one invocation (24 own checks pass; SIGNOFF PASS, 28 passed); --release with its own --out SIGNOFF PASS (29 passed); build equal to rel-a3042c8's in all 37 compared files",1,48291 + taps and fill,145.9 x 189.3,55.8,+7.6,0,+2.6 (FF); +19.1 (SS),0,0 router and 0 DRC markers,release_1_5.rst

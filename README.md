@@ -7,7 +7,7 @@ built with one lane (`LANES` = 1), the nearest to its planned size; see doc/spec
 
 ![routed attn_tile](doc/attn_tile_layout.png)
 
-The routed tile of run rel-a3042c8 (release 1.5, commit c0c8b2d). Signal wires are drawn on M2 (blue), M3 (green),
+The routed tile of run rel-a3042c8-b (release 1.5, commit c0c8b2d). Signal wires are drawn on M2 (blue), M3 (green),
 M4 (red), M5 (orange), M6 (purple) and M7 (teal), the six SRAMs (brown) stand in two rows at the west with their pins
 facing east, and the 21 spare cell clusters are marked in black, each box grown by 1.5 um so that it shows. No M7
 shape lies on the bands of tracks kept for the chip's buses. The supply straps on M8 and M9 are not drawn. The
@@ -15,34 +15,34 @@ picture is made from the run's GDS by `flow/layout_picture.py` (`make layout-pic
 
 ## Targets and results
 
-Figures from run rel-a3042c8 (runs/release_1_5.rst): `make signoff` from a clean clone of a3042c8, whose RTL,
+Figures from run rel-a3042c8-b (runs/release_1_5.rst): `make signoff` from a clean clone of a3042c8, whose RTL,
 constraints and flow are release 1.5's (commit c0c8b2d), its own checks and the sign-off command's `--release` run on
 that build, unless the row names another source. Timing through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only views and stated 3 mW, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +7.6 ps (sign-off); +20.2 ps at global route | rel-a3042c8 |
-| hold at FF, 8 ps uncertainty | no negative slack | +2.6 ps at FF, +19.1 ps at SS (sign-off) | rel-a3042c8 |
-| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-a3042c8 |
-| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 31.4 ps of the mean clock arrival at SS (limit 41.65 ps) | rel-a3042c8 |
-| core-domain skew | 80 ps | 71.1 ps at SS, 62.9 ps at FF (own check on extracted parasitics); 60.3 ps by the command | rel-a3042c8 |
-| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 49.2 ps; signal pins at most 293.0 ps against 320 ps at SS, none over | rel-a3042c8 |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-a3042c8 |
-| starting utilization, aspect | 52%, at most 1.3 | 52.02% of the 145.908 x 189.270 um core fixed at RTL freeze, aspect 1.2972; die 29,083 um2 | rel-a3042c8 |
-| SLVT share | at most 35% of cells | 13,481 of 48,247 cells (27.9%), not counting tap, fill and decap cells (own check) | rel-a3042c8 |
-| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,968 M7 shapes) | rel-a3042c8 |
-| static IR drop | 3% per rail, 3 mW per SRAM | 1.18% on VDD, 0.91% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-a3042c8 |
-| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on 248 of the 320 windows over the release's draw and 22 seeds; LVS passes | rel-a3042c8; drc-seeds-6, drc-seeds-7 |
-| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.33 ps of derated flat timing (own check); two joined tiles on the views at most 0.84 ps better than flat on any joining path (own check, 1 ps allowed) | rel-a3042c8 |
-| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-a3042c8 |
-| size | about 51,000 placed cells | 48,291 placed cells (474 spare, 301 hold, 508 clock, 484 port, 325 scan enable and 700 repair cells), 45,439 from synthesis | rel-a3042c8 |
-| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-a3042c8 |
-| results | bit-exact against the reference model | bench and gate-level runs pass on both netlists, `core_reset` and `ring_reset` among them; coverage and mutants pass | rel-a3042c8 |
+| core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +7.6 ps (sign-off); +20.2 ps at global route | rel-a3042c8-b |
+| hold at FF, 8 ps uncertainty | no negative slack | +2.6 ps at FF, +19.1 ps at SS (sign-off) | rel-a3042c8-b |
+| ring clock | 4.0 ns, asynchronous | met in the slack figures above; crossings check passes | rel-a3042c8-b |
+| port budgets | load 400 ps, output 375 ps, ring 1.6 ns | budgets as specified (sdc check passes); port registers within 31.4 ps of the mean clock arrival at SS (limit 41.65 ps) | rel-a3042c8-b |
+| core-domain skew | 80 ps | 71.1 ps at SS, 62.9 ps at FF (own check on extracted parasitics); 60.3 ps by the command | rel-a3042c8-b |
+| clock and signal slew | 60 ps on clock pins at TT; Liberty's limits | clock pins at most 49.2 ps; signal pins at most 293.0 ps against 320 ps at SS, none over | rel-a3042c8-b |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; scan shift simulation passes through all nine chains, which match `scan_chains.txt` flip-flop by flip-flop | rel-a3042c8-b |
+| starting utilization, aspect | 52%, at most 1.3 | 52.02% of the 145.908 x 189.270 um core fixed at RTL freeze, aspect 1.2972; die 29,083 um2 | rel-a3042c8-b |
+| SLVT share | at most 35% of cells | 13,481 of 48,247 cells (27.9%), not counting tap, fill and decap cells (own check) | rel-a3042c8-b |
+| M7 reservation | a third of the M7 tracks | 800 of 2,347 tracks in 25 bands; no routed or supply shape on a band (own check, 1,968 M7 shapes) | rel-a3042c8-b |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.18% on VDD, 0.91% on VSS, fed over the M9 pins; 56.1 mW over the workload at TT, the command's power corner (estimates) | rel-a3042c8-b |
+| routing, DRC, LVS | no marker | 0 router markers; DRC passes outside the rules that stock blocks break, on 248 of the 320 windows over the release's draw and 22 seeds; LVS passes | rel-a3042c8-b; drc-seeds-6, drc-seeds-7 |
+| timing abstracts at both corners | views that the chip can sign off against | late and early views at SS and FF, with the derates: every arc within -0.36 to +0.33 ps of derated flat timing (own check); two joined tiles on the views at most 0.84 ps better than flat on any joining path (own check, 1 ps allowed) | rel-a3042c8-b |
+| spare cells | planned from the floorplan (doc/spec.rst, Spare cells) | 474 LVT cells in 21 clusters; every cluster in its box with its kinds, every input tied, no output loaded, none resized (own check) | rel-a3042c8-b |
+| size | about 51,000 placed cells | 48,291 placed cells (474 spare, 301 hold, 508 clock, 484 port, 325 scan enable and 700 repair cells), 45,439 from synthesis | rel-a3042c8-b |
+| throughput, 64 x 64 head | 52,000 cycles at one lane | 50,247 cycles (bench workload run) | rel-a3042c8-b |
+| results | bit-exact against the reference model | bench and gate-level runs pass on both netlists, `core_reset` and `ring_reset` among them; coverage and mutants pass | rel-a3042c8-b |
 
 ## Current release
 
-**Release 1.5 is commit c0c8b2d (run rel-a3042c8).** It carries the core reset mend of commit 761b5ba: `ld_ready`
+**Release 1.5 is commit c0c8b2d (run rel-a3042c8-b).** It carries the core reset mend of commit 761b5ba: `ld_ready`
 and `out_valid` fall at the edge at which the reset acts, the third rising edge of `clk` counted from the first that
 samples `rst_n` low, and a load beat taken up to that edge is written whole, both words of a Q beat included
 (doc/interface.rst, Clocks and resets). The testbench of the specification's lock judges the ports from the fourth
@@ -56,12 +56,12 @@ once more on its final routes; the ECO stage slows the earliest clock sinks when
 stage's port trim may swap a clock gate, where every tree buffer is already SLVT. The mend reached the layout through a
 new layout run: no ECO script or metal-only patch was written for it, and the spare cells stay unused.
 
-`make signoff` of rel-a3042c8, from a clean clone of a3042c8 with `build/` a link to an empty folder, on 8 threads,
-built the layout and passed all 24 own checks; run once more in the unchanged clone, rebuilding nothing, it passed them
-again and the sign-off command gave SIGNOFF PASS (28 groups passed) (see Open items). `signoff run
-signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). Commit a3042c8 differs from
-c0c8b2d only in README.md, doc/ and runs/. `scripts/compare_builds.sh` finds the build equal, in all 37 files that it
-compares, to that of rel-c0c8b2d, whose stages up to detailed routing came from a clean build of 7efb9c0.
+`make signoff` of rel-a3042c8-b, from a clean clone of a3042c8 with `build/` a link to an empty folder, on 8 threads,
+ended without an error: all 24 own checks passed and the sign-off command gave SIGNOFF PASS (28 groups passed).
+`signoff run signoff/attn_tile.toml --release` on that build gave SIGNOFF PASS (29 groups passed). Commit a3042c8
+differs from c0c8b2d only in README.md, doc/ and runs/. `scripts/compare_builds.sh` finds the build equal, in all 37
+files that it compares, to rel-a3042c8, a second clean build of a3042c8, and to rel-c0c8b2d, whose stages up to
+detailed routing came from a clean build of 7efb9c0.
 
 Release 1.4 (commit 0af92e2) stays signed off as released. The history of releases 1.0 to 1.4 is in doc/releases.rst.
 
@@ -139,9 +139,6 @@ address randomization off.
 
 ## Open items
 
-- rel-a3042c8's `make signoff` passed on its second invocation in the same unchanged clone, which rebuilt nothing: in
-  the first, which built the layout and passed every own check, the sign-off command did not start, since the
-  `--release` run held its folder (runs/release_1_5.rst, The clean build).
 - The drc group has checked 248 of the 320 windows of release 1.5's GDS, over the release's draw and 22 seeds, all
   passing; the other 72, all but three over the load strip, the SRAMs and the logic beside them, have been through the
   deck only on earlier releases' GDS files (runs/release_1_5.rst).
